@@ -1,0 +1,284 @@
+Bocaccio-BCT specification
+==========================
+
+Bocaccio-BCT is the diffraction center tracker of a 4D-STEM camera processor.
+It sits behind one 512x512 hybrid-pixel sensor, takes the counting block's
+event stream at four events per cycle, bins every frame 4x4 into a 128x128
+pattern of 8-bit counts and, at the end of the frame, scores 49 candidate
+centers on a 7x7 grid against a ring template of eight radial zones. A
+parabola through the best score and its neighbours gives the beam center to
+1/16 pixel. The center closes a de-scan loop: the integer shift measured on
+frame n is subtracted from every event of frame n+2, so that the beam stays at
+the reference bin.
+
+The block is built in ASAP7 at 1.35 GHz (740.7 ps) at the slow corner
+(SS, 0.63 V, 100 C). Everything seen at the ports and registers is specified
+in the interface specification. This document is the plan behind it: the
+partitioning, the pipeline, the clocks, the budgets and the floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Content
+     - Signal layers
+     - Utilization
+   * - top
+     - ``bct``
+     - 1
+     - ingress, frame sequencer, result buffer, shift update, register port
+     - M1-M7
+     - set by the partitions
+   * - tile
+     - ``bct_tile``
+     - 4 (``u_tile0`` to ``u_tile3``)
+     - eight SRAMs, four event queues and accumulate units, stream, lanes,
+       zone-sum shadow
+     - M1-M6
+     - 62% with the SRAMs
+   * - fit
+     - ``bct_fit``
+     - 1 (``u_fit``)
+     - input FIFOs, score pipeline, score store, peak, parabola
+     - M1-M5
+     - 68%
+
+M8 and M9 carry power only. The tile and the fit are hardened partitions
+with their own sign-off, and the top instantiates them with no parameter
+override. The sizing parameter is ``LANES``, the correlation lanes per tile
+(3 to 8), in the package ``bct_pkg``.
+
+Data flow
+---------
+
+Ingress
+~~~~~~~
+
+A beat is taken into a two-entry input buffer whenever the buffer will have
+room, so ``ev_ready`` comes straight from a flop and the input keeps a beat
+every cycle. The ingress releases the head beat's slots one frame at a time,
+at most one segment a cycle: from the current slot up to the first end of
+frame. A segment is held in three cases:
+
+- It is the first of frame f and frame f-2 has no result yet. The shift of
+  frame f is only known then, and the hold also keeps at most two frames
+  between the ingress and the fit.
+- It ends a frame and the result buffer has no free entry. Results are
+  therefore never lost, whatever ``res_ready`` does.
+- A tile cannot take a beat.
+
+A beat that ends several frames is released in several segments, so it never
+waits on its own end of frame. Each released slot subtracts the frame's shift,
+drops events that leave the sensor, bins and routes the event to tile
+``bin_row % 4``. A non-empty frame's end sends a frame marker to every tile.
+An empty frame sends none: its result entry is filled at once and it skips
+the stream phase.
+
+Tile
+~~~~
+
+Per bank, one event queue and one accumulate unit are shared by the bank's A
+and B macros. The accumulate unit reads the word, selects the bin's byte,
+adds one with saturation and writes the byte back by mask. The path from SRAM
+read data through byte select, same-address bypass and saturating add to the
+write-port register is exactly one cycle. The bypass compares the full bin
+address with the write in the write-port register and with the write that the
+SRAM takes on the edge of the read, because that read still returns the old
+word.
+
+The other buffer streams one word per cycle, registered once and broadcast to
+every lane, for ``ceil(49/LANES)`` passes of 512 words. Lane l of pass p holds
+candidate ``p*LANES + l``; it forms the squared distance of each of the
+word's eight bins, finds the zone against the eight thresholds and adds the
+count into that zone's 20-bit sum. A pass-end flag copies the sums into a
+shadow and clears them, so passes run back to back, and the shadow sends the
+sums on ``zs_*`` one per cycle. The last pass clears every word behind its
+read.
+
+Fit
+~~~
+
+Four small FIFOs take the tiles' zone-sum streams, which may be a few cycles
+apart. The fit adds the four sums of one candidate and zone, multiplies by the
+zone's weight, accumulates the candidate's score exactly, keeps all 49 scores
+and the running peak. At the last candidate it copies the peak and its four
+neighbours, so that the parabola (an 8-step sequential divider for each axis)
+runs beside the next frame's first pass.
+
+Top control
+~~~~~~~~~~~
+
+The frame sequencer sends one ``ctl_swap`` to all four tiles in the same cycle
+when every tile has reached its frame marker and finished its stream and the
+fit's FIFOs are empty, so the tiles run in lockstep. With the swap it captures
+the whole active configuration for that frame, so that the tiles, the fit, the
+result and the shift update of one frame use one committed set.
+
+The result buffer has four entries, allocated in frame order when a frame
+ends and filled when its center arrives, or at once for an empty frame. Its
+head is the result FIFO's output, so results leave in frame order.
+
+Cycle budgets
+-------------
+
+At ``LANES`` = 8 a frame needs seven passes of 512 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - stream passes, ``ceil(49/8) * 512``
+     - 3,584
+   * - ingress and queue drain to the marker, in series with every frame
+     - up to 48
+   * - swap and pipeline fill
+     - up to 32
+   * - frame period
+     - up to 3,664
+   * - loop: marker drain, passes, last zone sums, fit tail, result
+     - up to 3,918
+
+Frames 4,096 cycles apart therefore never stall, and the shift measured on
+frame n is written before frame n+2 starts. A frame of 4,096 full beats is
+taken at one beat per cycle, because the accumulate units take one event per
+bank and cycle and the queues absorb the swap.
+
+Clocks and resets
+-----------------
+
+``clk_core`` clocks every datapath register and both ports of every SRAM.
+``clk_reg`` (100 MHz, asynchronous) clocks only the ``clk_reg`` side of the
+register port. Each level builds its own tree. The top balances the
+partitions' clock pins by the insertion delay in their timing views.
+
+The SRAM clock pins are placed on the register tree after it is built, about
+30 ps early at the fast corner, because the macros' 50 ps input hold would
+otherwise need buffers on each of the 146 input pins per macro in the
+accumulate channels.
+
+Clock gates (``ICGx1`` behind a wrapper, with ``scan_en`` on the test enable)
+sit on every lane, accumulate unit, shadow, score store and register group.
+
+``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
+through two-stage synchronizers. ASAP7's scan flops have no asynchronous
+reset, so every other flop has a synchronous reset or none. The partitions get
+``rst_n`` from a register after the top's synchronizer. Each reset leaves the
+other domain running. The register port's request passes a ``clk_reg`` flop
+that the register reset clears, so no request crosses while that side is in
+reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_reg``
+     - ``scan_en``
+   * - ``func``
+     - 740.7 ps
+     - 10 ns
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+
+Timing budgets
+--------------
+
+The period is 740.7 ps less 22 ps of setup uncertainty, so 718.7 ps remain.
+
+Accumulate path. SRAM clock to data is 218 ps, 240 ps with the 10% derate of
+its typical-only view. About 470 ps remain for byte select, bypass,
+saturating add, wire and setup, with the 5% derates.
+
+Other stages. A scan flop's clock to output (108 ps derated) and setup
+(36 ps) leave about 575 ps. Every other stage is pipelined to about 450 ps of
+nominal logic and wire, which leaves room for skew and clock OCV.
+
+Partition ports. Every partition port is registered inside the partition,
+with at most 185 ps (25% of the period) from the port to its register, so the
+partition's SDC gives its ports 555.5 ps of outside delay. The top gives each
+inter-partition bus enough pipeline registers in the channels to keep its own
+share within 60% of the period (444 ps), which leaves about 90 ps for clock
+skew between levels. The derivation and every exception are in the
+constraints note.
+
+Floorplan
+---------
+
+The top outline is an L, 2:1 east-west, with the north-east quarter notched
+out for the counting block.
+
+- Bottom strip (south-west and south-east quarters): ``u_tile0``,
+  ``u_tile1`` and ``u_tile2`` side by side in R0, pin edges north.
+- North-west quarter: ``u_tile3`` at the west, mirrored so that its pin edge
+  faces the central channel, then the fit and the top's own logic at the
+  notch's inner corner. The ingress and frame sequencer sit there, next to the
+  event pins on the notch's two inner edges.
+- The result bus is on the west edge, with the result registers beside it.
+  The register port, clocks, resets and scan are on the south edge, with the
+  ``clk_reg`` logic in the channels there.
+- Plain channels between partitions are at most 10 um wide.
+
+Tile. The eight SRAMs form a band along the south edge, opposite the pin
+edge, as four pairs. In pair k, ``A_k`` is mirrored (pins east) and ``B_k`` is
+in R0 (pins west), facing each other across an accumulate channel of about
+18 um that holds that bank's accumulate unit and write-port registers. The
+stream select and register sit at the middle of the band's inner edge, the
+lanes fill the middle, and the queues and the zone-sum shadow sit near the
+pin edge. The accumulate channels are kept below 60% density for the ECO.
+
+Fit. Zone-sum inputs on the edge that faces the tiles, ``ctr_*`` toward the
+result registers.
+
+Power
+-----
+
+The static drop is 2% per rail in all. The top takes 1.4% from its sources to
+the partitions' supply pins and each partition 0.6% from its pins to its
+cells, because the top's grid carries every partition's current and the drops
+add. Tiles have M1 and M2 rails with M5 and M6 straps (pins on M6), the fit
+M5 straps. The top has an M8 and M9 mesh fed from a bump array on M9, with M7
+straps down to the partitions. Each SRAM counts as 1.2 mW when active.
+
+Scan
+----
+
+Every flop but the synchronizers' is a scan flop. Chains are stitched by
+location after the first global placement, one clock domain per chain, at most
+about 2,000 flops each, and no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+   * - tile
+     - ``TILE_SCAN_CHAINS`` (8)
+   * - fit
+     - ``FIT_SCAN_CHAINS`` (2)
+   * - top, own
+     - ``OWN_SCAN_CHAINS`` (4: three on ``clk_core``, one on ``clk_reg``)
+
+The top's scan ports carry its own chains and pass every partition's chains
+straight through.
+
+ECO provision
+-------------
+
+The functional ECO makes the bank update add the event's multiplicity (1 to
+3, saturating) instead of 1. The multiplicity already crosses the tile ports
+and every queue entry to the accumulate unit's input, so the ECO needs two
+flops per accumulate unit to carry it into the add stage and a wider
+saturating adder: about 100 gates and eight flops, beside the macros. The
+accumulate channels keep room for them.
