@@ -44,7 +44,7 @@ Levels
    * - fit
      - ``bct_fit``
      - 1 (``u_fit``)
-     - input FIFOs, score pipeline, score store, peak, parabola
+     - input FIFOs, score pipeline, peak and neighbours, parabola
      - M1-M5
      - 68%
 
@@ -105,10 +105,13 @@ Fit
 
 Four small FIFOs take the tiles' zone-sum streams, which may be a few cycles
 apart. The fit adds the four sums of one candidate and zone, multiplies by the
-zone's weight, accumulates the candidate's score exactly, keeps all 49 scores
-and the running peak. At the last candidate it copies the peak and its four
-neighbours, so that the parabola (an 8-step sequential divider for each axis)
-runs beside the next frame's first pass.
+zone's weight and accumulates the candidate's score exactly. Candidates arrive
+in index order, so the fit keeps only the last seven scores: when the peak
+moves, its neighbours at c-1 and c-7 are taken from that history, and those at
+c+1 and c+7 are caught as they arrive. Only a strictly higher score moves the
+peak, so the lowest index wins a tie. After the last candidate one shared
+8-step restoring divider gives the offset in x and then in y, about 25 cycles
+in all, long before the next frame's first zone sum.
 
 Top control
 ~~~~~~~~~~~
@@ -163,7 +166,7 @@ otherwise need buffers on each of the 146 input pins per macro in the
 accumulate channels.
 
 Clock gates (``ICGx1`` behind a wrapper, with ``scan_en`` on the test enable)
-sit on every lane, accumulate unit, shadow, score store and register group.
+sit on every lane, accumulate unit, shadow, fit stage and register group.
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
 through two-stage synchronizers. ASAP7's scan flops have no asynchronous
