@@ -1,0 +1,26 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# THREADS
+# Both tools give the same result at a fixed thread count, so runs repeat only with the count pinned.
+THREADS ?= 8
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
+
+# LAYOUT
+PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
+
+# LOG FIGURES
+# The placer's final density overflow and the router's congestion forecast are printed only, so the
+# stage reports take them from the log.
+PNR_LOG_FIGURES = sed -n \
+  -e 's/.*GPL-1019\] Final overflow: *\([0-9.]*\).*/placement_overflow     \1/p' \
+  -e 's/.*GRT-9041\] \(.*\)/congestion             \1/p'
+
+# SIMULATION AND EQUIVALENCE
+SIM_RUN = $(SIM) sim
+EQUIV_RUN = $(EQUIV) --config
