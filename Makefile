@@ -1,0 +1,140 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+cell_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call cell_libs,SS) $(SRAM_LIB)
+
+# Every flop needs a scan twin of its polarity that the swap knows (DFFHQx4 has Q, SDFHx4 only QN).
+# The x1p and xp cells stay out to ease congestion, as in the platform's own setting.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL*
+
+RTL_SOURCES := rtl/bct_pkg.sv $(filter-out rtl/bct_pkg.sv,$(wildcard rtl/*.sv))
+
+# LEVELS
+bct_tile_FLOW := flow/tile
+bct_tile_SOURCES ?= $(RTL_SOURCES)
+bct_tile_SDC ?= constraints/bct_tile_func.sdc
+bct_tile_MACRO_LEFS := $(SRAM_LEF)
+
+LEVELS := bct_tile
+
+PICTURE_RESOLUTION := 0.1
+
+.PHONY: all synth floorplan place picture check $(LEVELS) FORCE
+all: $(LEVELS)
+
+# CONTENT STAMPS
+# A stage depends on a stamp of its scripts and settings, which is rewritten only when their
+# content changes, so that touching a file does not restart the flow.
+%.stamp: FORCE
+	@mkdir -p $(dir $@)
+	@{ md5sum $(STAMP_FILES); echo '$(STAMP_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_NETLIST := $$($(1)_DIR)/synth/$(1).v
+$(1)_PLACED := $$($(1)_DIR)/place/3_4_detail.def
+
+$(1)_ENV = LEVEL_DIR=$$($(1)_DIR) LEVEL_FLOW=$$($(1)_FLOW) NETLIST=$$($(1)_NETLIST) \
+  SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$$($(1)_MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)"
+
+$(1)_LIBRARY := flow/lib/design.tcl flow/lib/reports.tcl flow/lib/scan.tcl flow/lib/clock.tcl $$($(1)_FLOW)/setup.tcl
+
+# SYNTHESIS
+$$($(1)_DIR)/stamps/synth.stamp: STAMP_FILES = $$($(1)_SOURCES) $$($(1)_SDC) $(SYNTH_SCRIPT)
+$$($(1)_DIR)/stamps/synth.stamp: STAMP_SETTINGS = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
+
+$$($(1)_NETLIST): $$($(1)_DIR)/stamps/synth.stamp
+	mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_SOURCES="$$($(1)_SOURCES)" SYNTH_SDC=$$($(1)_SDC) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" TECH_LEF=$(TECH_LEF) \
+	SYNTH_LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS)" $(SYNTH_RUN) 2>&1 | tee $$(@D)/synth.log
+
+# FLOORPLAN, POWER GRID AND SCAN FLOPS
+$$($(1)_DIR)/stamps/floorplan.stamp: STAMP_FILES = $$($(1)_LIBRARY) $$($(1)_FLOW)/floorplan.tcl $$($(1)_SDC)
+$$($(1)_DIR)/floorplan/2_floorplan.odb: $$($(1)_NETLIST) $$($(1)_DIR)/stamps/floorplan.stamp
+	mkdir -p $$(@D)
+	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/floorplan.tcl 2>&1 | tee $$(@D)/2_floorplan.log
+
+# PLACEMENT
+$$($(1)_DIR)/stamps/place_scan.stamp: STAMP_FILES = $$($(1)_LIBRARY) flow/place_scan.tcl
+$$($(1)_DIR)/place/3_1_scan.odb: $$($(1)_DIR)/floorplan/2_floorplan.odb $$($(1)_DIR)/stamps/place_scan.stamp
+	mkdir -p $$(@D)
+	$$($(1)_ENV) $(PNR_RUN) flow/place_scan.tcl 2>&1 | tee $$(@D)/3_1_scan.log
+	$(PNR_LOG_FIGURES) $$(@D)/3_1_scan.log >> $$($(1)_DIR)/reports/3_1_scan.txt
+
+$$($(1)_DIR)/stamps/place_global.stamp: STAMP_FILES = $$($(1)_LIBRARY) flow/place_global.tcl
+$$($(1)_DIR)/place/3_2_global.odb: $$($(1)_DIR)/place/3_1_scan.odb $$($(1)_DIR)/stamps/place_global.stamp
+	$$($(1)_ENV) $(PNR_RUN) flow/place_global.tcl 2>&1 | tee $$(@D)/3_2_global.log
+	$(PNR_LOG_FIGURES) $$(@D)/3_2_global.log >> $$($(1)_DIR)/reports/3_2_global.txt
+
+$$($(1)_DIR)/stamps/place_repair.stamp: STAMP_FILES = $$($(1)_LIBRARY) flow/place_repair.tcl
+$$($(1)_DIR)/place/3_3_repair.odb: $$($(1)_DIR)/place/3_2_global.odb $$($(1)_DIR)/stamps/place_repair.stamp
+	$$($(1)_ENV) $(PNR_RUN) flow/place_repair.tcl 2>&1 | tee $$(@D)/3_3_repair.log
+	$(PNR_LOG_FIGURES) $$(@D)/3_3_repair.log >> $$($(1)_DIR)/reports/3_3_repair.txt
+
+$$($(1)_DIR)/stamps/place_detail.stamp: STAMP_FILES = $$($(1)_LIBRARY) flow/place_detail.tcl
+$$($(1)_DIR)/place/3_4_detail.odb: $$($(1)_DIR)/place/3_3_repair.odb $$($(1)_DIR)/stamps/place_detail.stamp
+	$$($(1)_ENV) $(PNR_RUN) flow/place_detail.tcl 2>&1 | tee $$(@D)/3_4_detail.log
+	$(PNR_LOG_FIGURES) $$(@D)/3_4_detail.log >> $$($(1)_DIR)/reports/3_4_detail.txt
+
+$$($(1)_PLACED): $$($(1)_DIR)/place/3_4_detail.odb
+
+# CLOCK TREE
+$$($(1)_DIR)/stamps/cts.stamp: STAMP_FILES = $$($(1)_LIBRARY) $$($(1)_FLOW)/clock.tcl
+$$($(1)_DIR)/cts/4_cts.odb: $$($(1)_DIR)/place/3_4_detail.odb $$($(1)_DIR)/stamps/cts.stamp
+	mkdir -p $$(@D)
+	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/clock.tcl 2>&1 | tee $$(@D)/4_cts.log
+
+# PICTURE
+$$($(1)_DIR)/pictures/placed.png: $$($(1)_PLACED) flow/picture.tcl
+	mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" DEF=$$< PICTURE=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $$(@D)/placed.log
+
+# CHECKS
+$$($(1)_DIR)/reports/floorplan_check.txt: $$($(1)_PLACED) scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level $(1) --def $$< --floorplan-def $$($(1)_DIR)/floorplan/2_floorplan.def \
+	  --setup $$($(1)_FLOW)/setup.tcl --chains $$($(1)_DIR)/place/scan_chains.txt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) | tee $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-picture $(1)-check
+$(1)-synth: $$($(1)_NETLIST)
+$(1)-floorplan: $$($(1)_DIR)/floorplan/2_floorplan.odb
+$(1)-place: $$($(1)_DIR)/place/3_4_detail.odb
+$(1)-cts: $$($(1)_DIR)/cts/4_cts.odb
+$(1)-picture: $$($(1)_DIR)/pictures/placed.png
+$(1)-check: $$($(1)_DIR)/reports/floorplan_check.txt
+$(1): $(1)-place $(1)-picture $(1)-check
+
+synth: $(1)-synth
+floorplan: $(1)-floorplan
+place: $(1)-place
+picture: $(1)-picture
+check: $(1)-check
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,0 +1,54 @@
+# Stage figures, one file a stage under the level's reports folder.
+proc report_stage {name {routability 0}} {
+  set folder $::env(LEVEL_DIR)/reports
+  file mkdir $folder
+  set block [ord::get_db_block]
+
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set slvt 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      lappend macros [get_cells [$inst getName]]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+
+  set report [open $folder/$name.txt w]
+  puts $report [format "%-22s %s" stage $name]
+  puts $report [format "%-22s %d" cells $cells]
+  puts $report [format "%-22s %.1f" slvt_pct [expr {100.0 * $slvt / max(1, $cells)}]]
+  puts $report [format "%-22s %.1f" core_area_um2 $core_area]
+  puts $report [format "%-22s %.1f" cell_area_um2 $cell_area]
+  puts $report [format "%-22s %.1f" macro_area_um2 $macro_area]
+  puts $report [format "%-22s %.1f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $report [format "%-22s %.1f" wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $report [format "%-22s %.1f" tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  if {$routability} {
+    set clean [check_routability -report_file $folder/$name.congestion.rpt]
+    puts $report [format "%-22s %s" routes_clean $clean]
+  }
+  close $report
+
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $folder/$name.setup.rpt
+  if {[llength $macros] > 0} {
+    report_checks -from $macros -path_delay max -fields {slew cap fanout} > $folder/$name.macros.rpt
+    report_checks -to $macros -path_delay max -fields {slew cap fanout} >> $folder/$name.macros.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/$name.electrical.rpt
+}

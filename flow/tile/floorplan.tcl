@@ -1,0 +1,142 @@
+source flow/lib/design.tcl
+source flow/lib/scan.tcl
+source flow/lib/reports.tcl
+source $::env(LEVEL_FLOW)/setup.tcl
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+read_timing
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAMS
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {![regexp $sram_name_pattern [$inst getName] -> bank buffer]} {
+    error "cannot tell the bank of [$inst getName]"
+  }
+  dict set srams $bank $buffer $inst
+}
+if {[dict size $srams] != 4} {
+  error "expected four banks of $sram_master, found [dict size $srams]"
+}
+set sram [$db findMaster $sram_master]
+set sram_width [ord::dbu_to_microns [$sram getWidth]]
+set sram_height [ord::dbu_to_microns [$sram getHeight]]
+
+# OUTLINE
+# The core holds the logic and the eight SRAMs at the target utilization. Flops are counted at the
+# area of their scan twins, which replace them below, so that scan does not raise the utilization.
+# The band of four SRAM pairs along the south edge sets the width, and the height follows from the
+# area, rounded up to whole rows.
+set logic_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive flavor]} {
+    set master [$db findMaster SDFHx${drive}_$flavor]
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set logic_area [expr {$logic_area + $area}]
+  }
+}
+set core_area [expr {($logic_area + $macro_area) / $utilization}]
+set pair_width [expr {2 * $sram_width + $accumulate_channel}]
+set band_width [expr {4 * $pair_width + 3 * $plain_channel}]
+
+foreach lib [$db getLibs] {
+  set site_master [$lib findSite $site]
+  if {$site_master ne "NULL"} {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site_master getWidth]]
+set row_height [ord::dbu_to_microns [$site_master getHeight]]
+set sites [expr {int(ceil($band_width / $site_width))}]
+set width [expr {$sites * $site_width}]
+set rows [expr {int(ceil($core_area / $width / $row_height))}]
+set height [expr {$rows * $row_height}]
+if {$height < $sram_height + 2 * $macro_halo + 10.0} {
+  error "core of [format %.1f $height] um is too low for the SRAM band"
+}
+
+initialize_floorplan -site $site -rows $rows -sites $sites -core_space 0
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+file mkdir $::env(LEVEL_DIR)/reports
+set report [open $::env(LEVEL_DIR)/reports/outline.txt w]
+puts $report [format "%-22s %.1f" logic_area_um2 $logic_area]
+puts $report [format "%-22s %.1f" macro_area_um2 $macro_area]
+puts $report [format "%-22s %.2f" utilization $utilization]
+puts $report [format "%-22s %.1f" core_area_um2 $core_area]
+puts $report [format "%-22s %.3f" width_um $width]
+puts $report [format "%-22s %.3f" height_um $height]
+close $report
+
+# SRAM BAND
+# In pair k, A_k is mirrored so that its pins face east and B_k's pins face west, both into the
+# accumulate channel that holds bank k's accumulate unit. Pairs meet back to back across plain channels.
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set band_top [expr {$core_y + $sram_height}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set x_a [expr {$core_x + $bank * ($pair_width + $plain_channel)}]
+  set x_b [expr {$x_a + $sram_width + $accumulate_channel}]
+  place_macro -macro_name [[dict get $srams $bank a] getName] -location [list $x_a $core_y] -orientation MY
+  place_macro -macro_name [[dict get $srams $bank b] getName] -location [list $x_b $core_y] -orientation R0
+  [dict get $srams $bank a] setPlacementStatus LOCKED
+  [dict get $srams $bank b] setPlacementStatus LOCKED
+}
+
+# TAPS
+# Row pieces under 10 um, as in the plain channels, are dropped, so that those channels carry wires only.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10.0
+
+# ACCUMULATE CHANNELS
+# Held at reduced density for the ECO. The blockage stops short of the end caps, which the placement
+# check would otherwise count as cells outside the rows.
+set end_cap [expr {[ord::dbu_to_microns [[$db findMaster $tap_master] getWidth]] + 0.4}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  set x_a [expr {$core_x + $bank * ($pair_width + $plain_channel)}]
+  set left [expr {$x_a + $sram_width + $macro_halo + $end_cap}]
+  set right [expr {$x_a + $sram_width + $accumulate_channel - $macro_halo - $end_cap}]
+  create_blockage -region [list $left $core_y $right [expr {$band_top + $macro_halo}]] \
+    -max_density $accumulate_density
+}
+
+# POWER GRID
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The SRAMs' supply pins are M4 bars across the macro, reached from the M5 straps above.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# SCAN FLOPS
+set replaced [scan_replace $scan_enable]
+puts "scan: $replaced flops replaced by their scan twins"
+
+save_stage floorplan/2_floorplan
+report_stage 2_floorplan

@@ -1,0 +1,44 @@
+# DESIGN
+set design bct_tile
+set sram_master fakeregfile_128x64
+# The bank (0 to 3) and the buffer (a or b) of each SRAM are read from its instance name.
+set sram_name_pattern {bank\D*([0-3])\D*?[._]([ab])\M}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set utilization 0.62
+set accumulate_channel 18.0                    ;# between A_k and B_k, pins facing
+set plain_channel 5.0                          ;# between pairs, backs facing
+set macro_halo 1.0
+set accumulate_density 55                      ;# percent, kept under 60 for the ECO
+set pin_edge top
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set top_signal_layer M6
+
+# POWER
+set power_pin_layer M6
+set m5_strap_pitch 5.4
+set m6_strap_pitch 10.8
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+set scan_enable scan_en
+set scan_max_flops 2000
+set scan_not_last {*stage1*}                   ;# first stages of synchronizers
+
+# PLACEMENT
+set place_density 0.70
+
+# CLOCK TREE
+set sram_clock_pins {rclk wclk}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_sink_cluster 24
