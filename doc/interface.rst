@@ -133,10 +133,12 @@ every accumulate unit but does not change the count in this revision.
 
 A frame with no counted event is an empty frame.
 
-A frame takes its shift when the ingress starts it. The ingress starts frame
-f, and takes the shift register's value for it, only when frame f-2 has its
-result in the result FIFO (or has already left it). This is also why the
-first slot of a frame can be held.
+A frame takes its shift when the ingress starts it. A frame starts at its
+first slot, whether that slot holds an event or is empty: an empty slot after
+an end of frame starts the next frame. The ingress starts frame f, and takes
+the shift register's value for it, only when frame f-2 has its result in the
+result FIFO (or has already left it). This is also why the first slot of a
+frame can be held.
 
 Result output
 -------------
@@ -260,8 +262,10 @@ stays as it is. An edge peak still updates the shift.
 
 A commit that carries a written shift (see below) sets the shift register at
 once, and the next frame to start takes it. A loop update that would be
-written between that commit and the start of the next frame is dropped: the
-register write wins.
+written between that commit and the start of the next frame is dropped, and
+so is a loop update that is still waiting for its frame n+1 to start when the
+commit comes: the register write wins. A commit in the same cycle as a frame
+start is applied first, so that frame takes the committed shift.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -324,8 +328,12 @@ Resets and transfers:
 
 - While ``rst_reg_n`` is low, ``reg_ack`` is low and no request is taken.
   After its release a ``reg_req`` that is 1 starts a transfer.
-- While the core is in reset, the port takes no request: ``reg_ack`` stays
-  low, and the request is served after the core reset ends.
+- While the core is in reset, the port takes no new request. A request is
+  served after the core reset ends. An acknowledge that was already crossing
+  to ``clk_reg`` when the core reset started can still rise, up to 3
+  ``clk_reg`` cycles into the reset.
+- A request is served once. After a core reset, a request that is still high
+  and was served before the reset is not served again.
 - A write that either reset meets is either in effect afterwards or not done
   at all. A write that is done before a core reset is then cleared by it. A
   read that a reset meets returns a value from before or after the reset.
