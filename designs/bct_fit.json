@@ -1,0 +1,79 @@
+{
+  "top": "bct_fit",
+  "files": [
+    "rtl/bct_pkg.sv",
+    "rtl/bct_clock_gate.sv",
+    "rtl/bct_fit_fifo.sv",
+    "rtl/bct_fit_score.sv",
+    "rtl/bct_fit_peak.sv",
+    "rtl/bct_fit_center.sv",
+    "rtl/bct_fit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bct_tb",
+    "files": [
+      "rtl/bct_sram.sv",
+      "rtl/bct_tile_beat_fifo.sv",
+      "rtl/bct_tile_split.sv",
+      "rtl/bct_bank_queue.sv",
+      "rtl/bct_accumulate.sv",
+      "rtl/bct_stream.sv",
+      "rtl/bct_lane.sv",
+      "rtl/bct_zone_shadow.sv",
+      "rtl/bct_tile.sv",
+      "rtl/bct_sync.sv",
+      "rtl/bct_reset_sync.sv",
+      "rtl/bct_pipe.sv",
+      "rtl/bct_pipe_flag.sv",
+      "rtl/bct_ingress.sv",
+      "rtl/bct_sequencer.sv",
+      "rtl/bct_result.sv",
+      "rtl/bct_shift.sv",
+      "rtl/bct_reg_block.sv",
+      "rtl/bct_reg_port.sv",
+      "rtl/bct.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/bct_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_fit",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/bct_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bct_fit_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
