@@ -13,15 +13,61 @@ sdc = ["constraints/bct_fit_func.sdc"]
 name = "shift"
 sdc = ["constraints/bct_fit_shift.sdc"]
 
-# Every port is registered inside the partition with at most 25% of the period, so
-# the top's share outside is 75% (555.5 ps), as the constraints note derives.
+# Every partition port is registered inside the partition with at most 25% of the
+# period, so the top's share outside is 75% (555.5 ps), as the constraints note derives.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5555]
-output_ns = [0.0, 0.5555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "zs0_*"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "zs1_*"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "zs2_*"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "zs3_*"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "ctr_*"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
 
 [[timing.port]]
 name = "*"
