@@ -66,13 +66,22 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=frames",
+      "+test=config",
+      "+test=loop",
+      "+test=stress",
+      "+test=extremes",
+      "+test=reset_core",
+      "+test=reset_reg"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/bct_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "bct_tile",
+    "bct_fit"
   ],
   "platform": "asap7",
   "flow": {

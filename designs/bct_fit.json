@@ -55,7 +55,14 @@
     "seconds": 40,
     "instance": "dut.u_fit",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=frames",
+      "+test=config",
+      "+test=loop",
+      "+test=stress",
+      "+test=extremes",
+      "+test=reset_core",
+      "+test=reset_reg"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1015 @@
+#!/usr/bin/env python3
+
+import argparse
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import bct_model as model  # noqa: E402
+from bct_model import Config, Commit, XorShift32  # noqa: E402
+
+MAGIC = 0xBC7C0001
+NONE = 0xFFFFFFFF
+MAX_HYPOTHESES = 4096
+
+# EVENT PROGRAM OPCODES
+EV_FRAME = 1
+EV_HOLD = 2
+EV_END = 3
+EV_IDLE = 4
+EV_SPACE = 5
+EV_FLUSH = 6
+EV_EMPTY_RUN = 7
+
+FRAME_FULL_RATE = 1
+FRAME_PART = 2
+
+# REGISTER PROGRAM OPCODES
+R_WRITE = 1
+R_READ = 2
+R_WAIT_HOLD = 3
+R_RELEASE = 4
+R_WAIT_RESULTS = 5
+R_WAIT_DRAIN = 6
+R_WAIT_CORE = 7
+R_READY = 8
+R_CORE_RESET = 9
+R_REG_RESET = 10
+R_TXN_RESET = 11
+R_FIGURE = 12
+R_CHECK_STOP = 13
+R_END = 14
+R_WAIT_REG = 15
+R_WAIT_BEATS = 16
+R_BOTH_RESET = 17
+R_COMMIT = 18
+
+RESET_CORE = 1
+RESET_REG = 2
+REQUEST_HOLD = 0
+REQUEST_DROP = 1
+
+READY_ALWAYS = 0
+READY_LOW = 1
+READY_RANDOM = 2
+
+FIGURE_FRAME_CYCLES = 1
+FIGURE_SHIFT_LATENCY = 2
+
+ID_VALUE = 0xBC700100 | 8
+
+
+class Epoch:
+    def __init__(self):
+        self.frames = []
+        self.event_words = []
+        self.register_words = []
+        self.commits = []
+        self.reads = []
+        self.staging = Config()
+        self.staging_shift = (0, 0)
+        self.shift_written = False
+        self.active = Config()
+        self.frames_ended = 0
+        self.open_frame = None
+        self.holds = 0
+        self.hold_frames = None
+        self.results_known = 0
+        self.slot_phase = 0
+        self.beats = 0
+        self.ended = False
+        self.pending_write = None
+        self.implicit = None
+
+    # EVENT STREAM
+
+    def frame(self, kind, seed, count, a=0, b=0, c=0, listed=(), gap=0, full_rate=False, part=False):
+        assert count >= 1
+        if kind == model.KIND_SPREAD or full_rate:
+            assert self.slot_phase == 0 and count % 4 == 0
+        slots = model.expand(kind, seed, count, a, b, c, listed)
+        if part:
+            slots[-1] &= ~model.EOF_BIT
+        flags = (FRAME_FULL_RATE if full_rate else 0) | (FRAME_PART if part else 0)
+        self.event_words += [EV_FRAME | (kind << 8) | (flags << 16), seed, count, a, b, c, gap,
+                             model.checksum(slots)]
+        if kind == model.KIND_LIST:
+            self.event_words += list(listed)
+        if self.open_frame is None:
+            self.open_frame = []
+        self.open_frame += slots
+        if not part:
+            self.frames.append(self.open_frame)
+            self.open_frame = None
+            self.frames_ended += 1
+        self.beats += (self.slot_phase + count) // 4
+        self.slot_phase = (self.slot_phase + count) % 4
+        return slots
+
+    def pad(self):
+        if self.slot_phase:
+            self.beats += 1
+        self.slot_phase = 0
+
+    def events(self, slots, gap=0, part=False):
+        return self.frame(model.KIND_LIST, 1, len(slots), listed=slots, gap=gap, part=part)
+
+    def random_frame(self, seed, beats, center, radius=24, empty=40, background=50, garbage=0, gap=0,
+                     part=False):
+        a = center[0] | (center[1] << 16)
+        b = radius | (empty << 8) | (background << 16) | (garbage << 24)
+        return self.frame(model.KIND_RANDOM, seed, 4 * beats, a, b, gap=gap, part=part)
+
+    def empty_frames(self, count, garbage=False):
+        for _ in range(count):
+            self.frame(model.KIND_EMPTY, 7, 1, b=int(garbage))
+
+    def empty_run(self, count):
+        """Single-slot empty frames, four to a beat, with no rows in the result table."""
+        assert self.implicit is None and self.open_frame is None
+        self.event_words.append(EV_EMPTY_RUN | (count << 8))
+        slots = [model.EOF_BIT]
+        self.implicit = (len(self.frames), count)
+        self.frames += [slots] * count
+        self.frames_ended += count
+        self.beats += (self.slot_phase + count) // 4
+        self.slot_phase = (self.slot_phase + count) % 4
+
+    def flush(self):
+        self.event_words.append(EV_FLUSH)
+        self.pad()
+
+    def idle(self, cycles):
+        self.event_words.append(EV_IDLE | (cycles << 8))
+        self.pad()
+
+    def space(self, cycles):
+        self.event_words.append(EV_SPACE | (cycles << 8))
+        self.pad()
+
+    def hold(self, wait=True):
+        self.holds += 1
+        self.event_words.append(EV_HOLD | (self.holds << 8))
+        if wait:
+            self.register_words.append(R_WAIT_HOLD | (self.holds << 8))
+        self.pad()
+        self.hold_frames = self.frames_ended
+        return self.holds
+
+    def wait_hold(self, hold):
+        self.register_words.append(R_WAIT_HOLD | (hold << 8))
+
+    def release(self, hold):
+        self.register_words.append(R_RELEASE | (hold << 8))
+        self.hold_frames = None
+
+    # REGISTER PROGRAM
+
+    def write(self, address, data):
+        self.register_words += [R_WRITE, address, data]
+        self.staging = self.staging.with_word(address, data)
+        if address == model.REG_SHIFT:
+            self.staging_shift = model.shift_from_word(data)
+            self.shift_written = True
+
+    def stage(self, config):
+        for address, data in config.words():
+            self.write(address, data)
+
+    def read(self, address, spec=None):
+        index = NONE
+        if spec is not None:
+            index = len(self.reads)
+            self.reads.append(spec)
+        self.register_words += [R_READ, address, index]
+
+    def read_value(self, address, value):
+        self.read(address, ("value", value))
+
+    def wait_results(self, count):
+        self.register_words.append(R_WAIT_RESULTS | (count << 8))
+        self.results_known = max(self.results_known, count)
+
+    def wait_drain(self):
+        assert self.hold_frames is not None
+        self.register_words.append(R_WAIT_DRAIN)
+        self.results_known = self.hold_frames
+
+    def wait_core(self, cycles):
+        self.register_words.append(R_WAIT_CORE | (cycles << 8))
+
+    def wait_reg(self, cycles):
+        self.register_words.append(R_WAIT_REG | (cycles << 8))
+
+    def wait_beats(self, beats):
+        """Waits until this many more beats than those offered so far are taken."""
+        self.register_words.append(R_WAIT_BEATS | ((self.beats + beats) << 8))
+
+    def ready(self, mode, level=0):
+        self.register_words.append(R_READY | (mode << 8) | (level << 16))
+
+    def check_stop(self, cycles):
+        self.register_words.append(R_CHECK_STOP | (cycles << 8))
+
+    def figure(self, kind, first, last):
+        self.register_words += [R_FIGURE | (kind << 8), first, last]
+
+    def transfer_reset(self, resets, request, write, address, data, delay_ps, core_cycles, reg_cycles,
+                       expected=None):
+        """A transfer that a reset meets; expected holds the read values allowed."""
+        first, second = expected if expected is not None else (0, 0)
+        self.register_words += [R_TXN_RESET | (resets << 8) | (request << 16) | (int(write) << 24), address,
+                                data & model.MASK32, delay_ps & model.MASK32, core_cycles, reg_cycles,
+                                int(expected is not None), first, second]
+        if resets & RESET_CORE:
+            self.event_words.append(EV_END)
+            self.ended = True
+
+    def commit(self, data=0, address=model.REG_COMMIT):
+        assert self.hold_frames is not None, "a commit needs the stream held"
+        low = self.results_known
+        high = self.hold_frames
+        shift = self.staging_shift if self.shift_written else None
+        commit = Commit(self.staging, shift, tuple(range(low, high + 1)),
+                        tuple(range(low, high + 2)) if shift is not None else (None,))
+        self.register_words += [R_COMMIT, address, data, len(self.commits)]
+        self.commits.append(commit)
+        self.shift_written = False
+        self.active = self.staging
+
+    def quiet(self):
+        hold = self.hold()
+        self.wait_drain()
+        return hold
+
+    def status(self):
+        self.read_value(model.REG_STATUS, 1 | (int(self.active.loop) << 1))
+
+    def check_counters(self):
+        """Counter reads at a quiet point."""
+        frames = self.hold_frames
+        self.read(model.REG_FRAMES, ("value", frames & 0xFFFF))
+        self.read(model.REG_DROPPED, ("dropped", frames))
+        self.read(model.REG_SHIFT_NOW, ("shift_now", frames, len(self.commits)))
+        self.status()
+
+    def check_staging(self):
+        for address, data in self.staging.words():
+            self.read_value(address, data)
+        self.read_value(model.REG_SHIFT, model.shift_word(self.staging_shift))
+
+    def end(self):
+        self.event_words.append(EV_END)
+        self.register_words.append(R_END)
+        self.ended = True
+
+    def end_by(self, words):
+        """Ends the epoch with a reset op."""
+        self.event_words.append(EV_END)
+        self.register_words += words
+        self.ended = True
+
+    # EXPECTED VALUES
+
+    def hypotheses(self, cache):
+        """Expected values for every allowed timing of the commits. Timings that
+        nothing at the ports can tell apart are merged, keeping the range of
+        first frames of each commit."""
+        options = model.choices(self.commits, len(self.frames))
+        merged = {}
+        for choice in options:
+            trace = model.run_frames(self.frames, self.commits, choice, cache)
+            reads = []
+            for spec in self.reads:
+                if spec[0] == "value":
+                    reads.append((spec[1], spec[1]))
+                elif spec[0] == "alt":
+                    reads.append((spec[1], spec[2]))
+                elif spec[0] == "dropped":
+                    total = min(sum(r.dropped for r in trace.results[:spec[1]]), model.MASK32)
+                    reads.append((total, total))
+                elif spec[0] == "shift_now":
+                    lazy, eager = model.shift_register_values(trace, spec[1], self.commits, choice, spec[2])
+                    reads.append((model.shift_word(lazy), model.shift_word(eager)))
+                else:
+                    raise ValueError(spec)
+            words = tuple(r.word() for r in trace.results)
+            key = (words, tuple(reads))
+            ranges = [(c, c, NONE if s is None else s, NONE if s is None else s) for c, s, _ in choice]
+            if key in merged:
+                known = merged[key][2]
+                ranges = [(min(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]),
+                           b[3] if a[3] == NONE else max(a[3], b[3])) for a, b in zip(known, ranges)]
+                merged[key] = (words, reads, ranges, merged[key][3])
+            else:
+                merged[key] = (words, reads, ranges, trace)
+        table = list(merged.values())
+        assert 1 <= len(table) <= MAX_HYPOTHESES, len(table)
+        return table
+
+
+class Image:
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.epochs = []
+
+    def epoch(self):
+        epoch = Epoch()
+        if self.epochs:
+            epoch.ready(READY_ALWAYS)
+            pending = self.epochs[-1].pending_write
+            if pending is not None:
+                address, data = pending
+                reset_value = dict(Config().words())[address]
+                epoch.read(address, ("alt", data, reset_value))
+                epoch.write(address, reset_value)
+        self.epochs.append(epoch)
+        return epoch
+
+    def build(self):
+        cache = model.FrameCache()
+        words = [MAGIC, len(self.epochs)] + [0] * len(self.epochs)
+        summary = []
+        for number, epoch in enumerate(self.epochs):
+            assert epoch.ended and epoch.open_frame is None
+            table = epoch.hypotheses(cache)
+            header_at = len(words)
+            words[2 + number] = header_at
+            words += [0] * 11
+            event_at = len(words)
+            words += epoch.event_words
+            register_at = len(words)
+            words += epoch.register_words
+            result_at = len(words)
+            implicit_from, implicit_count = epoch.implicit or (len(epoch.frames), 0)
+            for frame in range(len(epoch.frames)):
+                if implicit_from <= frame < implicit_from + implicit_count:
+                    continue
+                for results, _, _, _ in table:
+                    words += [results[frame] & model.MASK32, results[frame] >> 32]
+            commit_at = len(words)
+            for index in range(len(epoch.commits)):
+                for _, _, ranges, _ in table:
+                    words += list(ranges[index])
+            read_at = len(words)
+            for index in range(len(epoch.reads)):
+                for _, reads, _, _ in table:
+                    words += list(reads[index])
+            words[header_at:header_at + 11] = [event_at, register_at, len(table), len(epoch.frames),
+                                               result_at, len(epoch.commits), commit_at, read_at,
+                                               len(epoch.reads), implicit_from, implicit_count]
+            traces = [trace for _, _, _, trace in table]
+            summary.append(coverage(epoch, traces))
+        return words, summary
+
+    def write(self, folder):
+        words, summary = self.build()
+        path = folder / f"{self.name}.hex"
+        with path.open("w") as stream:
+            stream.write(f"// generated by tests/gen_cases.py: {self.description}\n")
+            for word in words:
+                stream.write(f"{word & model.MASK32:08x}\n")
+        return path, len(words), summary
+
+
+def coverage(epoch, traces):
+    results = [r for trace in traces for r in trace.results]
+    shifts = [s for trace in traces for s in trace.shifts]
+    return {
+        "frames": len(epoch.frames),
+        "hypotheses": len(traces),
+        "empty": sum(r.empty for r in traces[0].results),
+        "edge": sum(r.edge for r in results),
+        "score_saturated": sum(not r.empty and not model.SCORE_MIN <= r.score <= model.SCORE_MAX for r in results),
+        "center_clamped": sum(not r.empty and (r.center_x in (0, 8191) or r.center_y in (0, 8191)) for r in results),
+        "dropped": sum(r.dropped for r in traces[0].results),
+        "shift_limit": sum(s[0] in (-512, 511) or s[1] in (-512, 511) for s in shifts),
+        "shift_negative": sum(s[0] < 0 or s[1] < 0 for s in shifts),
+        "shift_positive": sum(s[0] > 0 or s[1] > 0 for s in shifts),
+    }
+
+
+# CONFIGURATIONS
+
+def random_config(rng, loop=False, ordered=True):
+    if ordered:
+        radii = sorted(rng.below(40) + 1 for _ in range(8))
+        thresholds = tuple(r * r for r in radii)
+    else:
+        thresholds = tuple(rng.below(1 << 16) if rng.below(4) == 0 else rng.below(900) for _ in range(8))
+    weights = tuple(model.signed(rng.next(), 8) for _ in range(8))
+    return Config(thresholds, weights, 1 + rng.below(7), 20 + rng.below(88), 20 + rng.below(88), loop)
+
+
+def slot(column, row, multiplicity=1, end=False, reserved=0):
+    return column | (row << 9) | (multiplicity << 18) | (int(end) << 20) | (reserved << 21)
+
+
+def beam_for(config, offset_x=0, offset_y=0, shift=(0, 0)):
+    """Sensor position of a beam that bins near the grid reference."""
+    return (model.clamp(4 * config.ref_x + 2 + offset_x + shift[0], 0, 511),
+            model.clamp(4 * config.ref_y + 2 + offset_y + shift[1], 0, 511))
+
+
+# RUNS
+
+def workload():
+    image = Image("workload", "sustained workload, loop tracking and full-rate frames")
+    epoch = image.epoch()
+    rng = XorShift32(0x5EED0001)
+    epoch.stage(Config(step=2))
+    epoch.quiet()
+    epoch.commit()
+    epoch.release(epoch.holds)
+    for frame in range(12):
+        beats = 1000 + rng.below(2001)
+        center = beam_for(epoch.active, rng.below(17) - 8, rng.below(17) - 8)
+        epoch.random_frame(0x100 + frame, beats, center, radius=20 + rng.below(8),
+                           empty=30, background=25)
+    epoch.figure(FIGURE_FRAME_CYCLES, 4, 11)
+    epoch.quiet()
+    epoch.check_counters()
+    tracking = Config(step=2, loop=True)
+    epoch.stage(tracking)
+    epoch.commit()
+    epoch.status()
+    release = epoch.holds
+    epoch.release(release)
+    first = epoch.frames_ended
+    for frame in range(8):
+        epoch.space(4096)
+        beam = (300 + 6 * frame, 240 - 4 * frame)
+        epoch.random_frame(0x200 + frame, 1500 + rng.below(1500), beam, radius=22, empty=25, background=25)
+    epoch.figure(FIGURE_SHIFT_LATENCY, first, epoch.frames_ended - 1)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.stage(Config(step=3))
+    epoch.commit()
+    epoch.release(epoch.holds)
+    epoch.flush()
+    for frame in range(3):
+        epoch.frame(model.KIND_SPREAD, 0x300 + frame, 4 * 4096, a=(60 + 3 * frame) | ((66 - frame) << 16),
+                    b=10 + frame, full_rate=True)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end()
+    return image
+
+
+def frame_ends():
+    image = Image("frames", "frame ends in every slot position and empty frames")
+    epoch = image.epoch()
+    rng = XorShift32(0x5EED0002)
+    config = Config(step=1, ref_x=50, ref_y=70)
+    epoch.stage(config)
+    epoch.quiet()
+    epoch.commit()
+    epoch.release(epoch.holds)
+    beam = beam_for(config, 3, -2)
+
+    def event():
+        dx, dy = model.disc_offset(rng, 10)
+        return slot(beam[0] + dx, beam[1] + dy, 1 + rng.below(3), False, rng.below(2048))
+
+    def empty():
+        return rng.next() & 0xFFE3FFFF
+
+    # frame lengths in slots, E for an empty frame, N for one with events
+    plan = ("E1 E1 E1 E1 E2 E2 E3 E1 E1 E3 N41 E1 E1 N2 E2 N1 E1 N3 N1 E5 E1 E1 E1 N4 E2 E1 N1 E3 "
+            "E1 E1 N2 E1 E1 E2 N1 E1 E2 E1 N6 E1 E1").split()
+    for entry in plan:
+        length = int(entry[1:])
+        if entry[0] == "E":
+            epoch.events([empty() for _ in range(length)])
+        else:
+            slots = [event() for _ in range(length)]
+            if length > 2:
+                slots[rng.below(length - 1)] = empty()
+            epoch.events(slots)
+    epoch.random_frame(0x400, 700, beam, radius=16, garbage=1, part=True)
+    epoch.events([event()])
+    epoch.empty_frames(3, garbage=True)
+    epoch.quiet()
+    epoch.check_counters()
+
+    # frames whose events are all dropped
+    epoch.write(model.REG_SHIFT, model.shift_word((100, -60)))
+    epoch.commit()
+    epoch.read_value(model.REG_SHIFT_NOW, model.shift_word((100, -60)))
+    epoch.release(epoch.holds)
+    epoch.events([slot(50, 10, 2), slot(99, 300, 1), slot(200, 460, 3)])
+    epoch.events([slot(20, 20, 1), slot(30, 30, 1)])
+    epoch.events([empty()])
+    epoch.events([slot(beam[0] + 100, beam[1] - 60, 1)])
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end_by([R_CORE_RESET, 4, 123])
+
+    # frame numbers wrap at 65,536
+    epoch = image.epoch()
+    epoch.random_frame(0x410, 300, beam_for(Config(), 1, 2), radius=12)
+    epoch.empty_run(65536 + 5)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.random_frame(0x411, 300, beam_for(Config(), -2, 1), radius=12)
+    epoch.empty_frames(2)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end()
+    return image
+
+
+def configuration():
+    image = Image("config", "register map and commits in every phase of a frame")
+    epoch = image.epoch()
+    rng = XorShift32(0x5EED0003)
+
+    # reset values
+    epoch.read_value(model.REG_ID, ID_VALUE)
+    epoch.read_value(model.REG_STATUS, 1)
+    epoch.read_value(model.REG_COMMIT, 0)
+    epoch.check_staging()
+    for address in (model.REG_SHIFT_NOW, model.REG_DROPPED, model.REG_FRAMES):
+        epoch.read_value(address, 0)
+    for address in (0x03, 0x0F, 0x10, 0x1B, 0x2A, 0x4B, 0x8B, 0x8C, 0xFF):
+        epoch.read_value(address, 0)
+
+    # read-back and reserved bits
+    for address in range(0x04, 0x0C):
+        epoch.write(address, 0xFFFFFFFF)
+    epoch.check_staging()
+    for address in range(0x04, 0x0C):
+        epoch.write(address, 0x5A5A5A5A ^ (address * 0x01010101))
+    epoch.check_staging()
+    for address in range(0x04, 0x0C):
+        epoch.write(address, rng.next())
+    epoch.check_staging()
+
+    # writes that must have no effect
+    staged = epoch.staging
+    epoch.write(model.REG_SHIFT, model.shift_word((3, -5)))
+    for address in (0x03, 0x0F, 0x82, 0x42, 0x12, 0x8A, 0x84, 0xFE):
+        epoch.register_words += [R_WRITE, address, 0xFFFFFFFF]
+    for address in (model.REG_ID, model.REG_STATUS, model.REG_SHIFT_NOW, model.REG_DROPPED, model.REG_FRAMES):
+        epoch.register_words += [R_WRITE, address, 0xFFFFFFFF]
+    epoch.read_value(model.REG_ID, ID_VALUE)
+    epoch.read_value(model.REG_STATUS, 1)
+    epoch.read_value(model.REG_SHIFT_NOW, 0)
+    epoch.read_value(model.REG_DROPPED, 0)
+    epoch.read_value(model.REG_FRAMES, 0)
+    epoch.check_staging()
+    assert epoch.staging == staged
+
+    # a known set committed with its shift
+    first = Config(step=2, ref_x=60, ref_y=66)
+    epoch.stage(first)
+    epoch.write(model.REG_SHIFT, model.shift_word((8, -6)))
+    epoch.quiet()
+    epoch.commit(data=rng.next())
+    epoch.read_value(model.REG_SHIFT_NOW, model.shift_word((8, -6)))
+    epoch.status()
+    epoch.read_value(model.REG_COMMIT, 0)
+
+    # a commit of other settings keeps the shift
+    epoch.stage(replace(first, ref_x=61))
+    epoch.commit()
+    epoch.read_value(model.REG_SHIFT_NOW, model.shift_word((8, -6)))
+    epoch.release(epoch.holds)
+    epoch.empty_frames(1)
+
+    # commits at several points of the frame sequence, a few to an epoch
+    plans = [
+        [("part", 400, 1, False), ("boundary", 0, 2, True), ("part", 1200, 0, False)],
+        [("part", 100, 2, False), ("boundary", 0, 1, True), ("part", 1800, 3, False)],
+        [("boundary", 0, 0, False), ("part", 700, 1, True), ("part", 50, 2, False)],
+    ]
+    frame_seed = 0x500
+    for number, plan in enumerate(plans):
+        if number:
+            epoch = image.epoch()
+        configs = [random_config(rng) for _ in plan]
+        epoch.random_frame(frame_seed, 900, beam_for(configs[0], 3, 3))
+        frame_seed += 1
+        for index, (where, beats_before, behind, with_shift) in enumerate(plan):
+            config = configs[index]
+            beam = beam_for(config, rng.below(9) - 4, rng.below(9) - 4)
+            if where == "part":
+                epoch.random_frame(frame_seed, beats_before, beam, part=True)
+                frame_seed += 1
+            hold = epoch.hold()
+            epoch.stage(config)
+            if with_shift:
+                epoch.write(model.REG_SHIFT, model.shift_word((rng.below(9) - 4, rng.below(9) - 4)))
+            epoch.wait_results(max(0, epoch.hold_frames - behind))
+            epoch.commit()
+            epoch.status()
+            epoch.release(hold)
+            epoch.random_frame(frame_seed, 1000 + rng.below(1200), beam)
+            frame_seed += 1
+            if index == 1:
+                epoch.events([slot(0, 0, 0)])
+        epoch.quiet()
+        epoch.check_counters()
+        epoch.check_staging()
+        epoch.release(epoch.holds)
+        if number + 1 < len(plans):
+            epoch.end_by([R_CORE_RESET, 4, 211])
+    epoch.end()
+    return image
+
+
+def tracking():
+    image = Image("loop", "de-scan loop, blanked frames, drops, edges and clamping")
+    epoch = image.epoch()
+    rng = XorShift32(0x5EED0004)
+    config = Config(step=2, ref_x=64, ref_y=64, loop=True)
+    epoch.stage(config)
+    epoch.quiet()
+    epoch.commit()
+    epoch.release(epoch.holds)
+
+    beam = [330, 200]
+    for frame in range(6):
+        epoch.random_frame(0x600 + frame, 600 + rng.below(400), tuple(beam), radius=20, background=20)
+        beam[0] += 5
+        beam[1] -= 3
+    epoch.empty_frames(2, garbage=True)
+    epoch.random_frame(0x610, 700, tuple(beam), radius=20, background=20)
+    epoch.events([slot(1, 1, 0, True)])
+    epoch.random_frame(0x611, 700, tuple(beam), radius=20, background=20)
+    epoch.quiet()
+    epoch.check_counters()
+
+    # committed shift in traffic while the loop runs
+    epoch.release(epoch.holds)
+    epoch.random_frame(0x612, 900, tuple(beam), radius=20, background=20)
+    epoch.random_frame(0x613, 300, tuple(beam), radius=20, background=20, part=True)
+    hold = epoch.hold()
+    epoch.write(model.REG_SHIFT, model.shift_word((-40, 90)))
+    epoch.wait_results(epoch.hold_frames - 1)
+    epoch.commit()
+    epoch.release(hold)
+    epoch.random_frame(0x614, 500, tuple(beam), radius=20, background=20)
+    for frame in range(3):
+        epoch.random_frame(0x615 + frame, 800, tuple(beam), radius=20, background=20)
+    epoch.quiet()
+    epoch.check_counters()
+
+    # far jump: edge peaks pull the shift across
+    epoch.release(epoch.holds)
+    far = (60, 470)
+    for frame in range(5):
+        epoch.random_frame(0x620 + frame, 700, far, radius=18, background=15)
+    epoch.quiet()
+    epoch.check_counters()
+
+    # clamping at the shift limits, both signs
+    edge_config = Config(step=7, ref_x=120, ref_y=8, loop=True)
+    epoch.stage(edge_config)
+    epoch.write(model.REG_SHIFT, model.shift_word((500, -505)))
+    epoch.commit()
+    epoch.release(epoch.holds)
+    for frame in range(5):
+        epoch.random_frame(0x630 + frame, 600, (511, 0), radius=30, background=60)
+    epoch.quiet()
+    epoch.check_counters()
+    low_config = Config(step=6, ref_x=4, ref_y=122, loop=True)
+    epoch.stage(low_config)
+    epoch.write(model.REG_SHIFT, model.shift_word((-500, 480)))
+    epoch.commit()
+    epoch.release(epoch.holds)
+    for frame in range(4):
+        epoch.random_frame(0x640 + frame, 600, (0, 511), radius=30, background=60)
+    epoch.quiet()
+    epoch.check_counters()
+
+    # loop updates that land on half a pixel, both signs on both axes
+    epoch.release(epoch.holds)
+    epoch.empty_frames(1)
+    epoch.quiet()
+    half_config = Config(step=1, ref_x=64, ref_y=64, loop=True)
+    shift = (10, -10)
+    epoch.stage(half_config)
+    epoch.write(model.REG_SHIFT, model.shift_word(shift))
+    epoch.commit()
+    epoch.release(epoch.holds)
+    epoch.empty_frames(1)
+    shifts = {0: shift, 1: shift}
+    seed = 0x660
+    targets = ((0, 1, 8), (0, -1, 8), (1, 1, 8), (1, -1, 8), (0, 1, 7), (1, -1, 7))
+    for index, (axis, sign, residue) in enumerate(targets):
+        seed, displacement = half_pixel_frame(epoch, half_config, shifts[index], axis, sign, residue, seed)
+        shifts[index + 2] = model.loop_update(shifts[index], displacement)
+    epoch.empty_frames(1)
+    epoch.quiet()
+    epoch.check_counters()
+
+    # loop off again: the shift stays
+    epoch.stage(replace(config, loop=False))
+    epoch.commit()
+    epoch.release(epoch.holds)
+    epoch.random_frame(0x650, 600, (250, 250), radius=20)
+    epoch.random_frame(0x651, 600, (250, 250), radius=20)
+    epoch.random_frame(0x652, 600, (250, 250), radius=20)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end()
+    return image
+
+
+def half_pixel_frame(epoch, config, shift, axis, sign, residue, seed):
+    """Adds the first frame from seed on whose displacement on axis has the given
+    sign and residue modulo 16, which puts the loop update at or next to a
+    rounding step."""
+    while True:
+        offset = (sign * 3, -sign * 2) if axis == 0 else (sign * 2, sign * 3)
+        center = beam_for(config, offset[0], offset[1], shift)
+        slots = model.expand(model.KIND_RANDOM, seed, 4 * 300, center[0] | (center[1] << 16),
+                             14 | (30 << 8) | (20 << 16))
+        result = model.process_frame(0, slots, shift, config)
+        displacement = result.displacement[axis]
+        seed += 1
+        if not result.empty and not result.edge and displacement % 16 == residue and displacement * sign > 0:
+            epoch.random_frame(seed - 1, 300, center, radius=14, empty=30, background=20)
+            return seed, result.displacement
+
+
+def stress():
+    image = Image("stress", "bursts into one bank, runs on one bin, stalled output and input gaps")
+    epoch = image.epoch()
+    rng = XorShift32(0x5EED0005)
+    config = Config(step=1, ref_x=40, ref_y=90)
+    epoch.stage(config)
+    epoch.quiet()
+    epoch.commit()
+    epoch.release(epoch.holds)
+
+    # one tile, one bank
+    epoch.frame(model.KIND_BANK, 0x700, 2400, a=2 | (1 << 8))
+    epoch.idle(37)
+    epoch.frame(model.KIND_BANK, 0x701, 1600, a=0 | (3 << 8), gap=40 | (6 << 8))
+    # runs on one bin, saturating above 255
+    epoch.frame(model.KIND_BIN, 0x702, 1100, a=(4 * 40 + 1) | ((4 * 90 + 3) << 16))
+    epoch.frame(model.KIND_BIN, 0x703, 900, a=(4 * 41) | ((4 * 89) << 16), b=1)
+    # runs on a few bins of one word and one bank
+    epoch.random_frame(0x704, 900, beam_for(config, 1, 1), radius=3, empty=10, background=5)
+    epoch.random_frame(0x705, 700, beam_for(config, -6, 5), radius=1, empty=0, background=0, gap=80 | (3 << 8))
+    epoch.quiet()
+    epoch.check_counters()
+
+    # stalled output: the input must stop and no result may be lost
+    epoch.ready(READY_LOW)
+    epoch.release(epoch.holds)
+    epoch.empty_frames(3)
+    for frame in range(5):
+        epoch.random_frame(0x710 + frame, 300 + 50 * frame, beam_for(config, frame, -frame), radius=12)
+        epoch.empty_frames(1)
+    epoch.events([slot(1, 1, 0, True) for _ in range(4)])
+    epoch.random_frame(0x720, 200, beam_for(config), radius=12)
+    epoch.check_stop(400)
+    epoch.wait_core(3000)
+    epoch.check_stop(200)
+    epoch.ready(READY_RANDOM, 90)
+    epoch.wait_core(1500)
+    epoch.ready(READY_LOW)
+    epoch.wait_core(500)
+    epoch.ready(READY_ALWAYS)
+    epoch.quiet()
+    epoch.check_counters()
+
+    # toggling output and input gaps together
+    epoch.ready(READY_RANDOM, 160)
+    epoch.release(epoch.holds)
+    for frame in range(4):
+        epoch.random_frame(0x730 + frame, 500, beam_for(config, 2 * frame, 0), radius=14,
+                           gap=100 | (9 << 8))
+        epoch.events([slot(0, 0, 0, True)] * (1 + frame))
+    epoch.quiet()
+    epoch.ready(READY_ALWAYS)
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end()
+    return image
+
+
+def extremes():
+    image = Image("extremes", "score saturation, center clamping, grid steps and odd thresholds")
+    epoch = image.epoch()
+    rng = XorShift32(0x5EED0006)
+    cases = [
+        Config(thresholds=(400,) + (65535,) * 7, weights=(127, 0, 0, 0, 0, 0, 0, 0), step=1, ref_x=64, ref_y=64),
+        Config(thresholds=(65535,) * 8, weights=(-128,) * 8, step=3, ref_x=64, ref_y=64),
+        Config(thresholds=(0,) * 8, weights=(5,) * 8, step=4, ref_x=10, ref_y=100),
+        Config(step=0, ref_x=30, ref_y=30),
+        Config(step=7, ref_x=0, ref_y=127),
+        Config(step=7, ref_x=127, ref_y=0),
+        Config(thresholds=(900, 4, 50, 20, 400, 10, 6000, 1), weights=(3, -7, 90, -100, 12, 77, -1, 127),
+               step=5, ref_x=64, ref_y=64),
+        random_config(rng, ordered=False),
+        random_config(rng, ordered=False),
+        random_config(rng),
+    ]
+    shifts = [(0, 0), (0, 0), (0, 0), (-511, 200), (-500, 480), (480, -500), (7, -9), (30, -30), (-3, 4), (0, 0)]
+    for index, (config, shift) in enumerate(zip(cases, shifts)):
+        epoch.stage(config)
+        epoch.write(model.REG_SHIFT, model.shift_word(shift))
+        epoch.quiet()
+        epoch.commit()
+        epoch.release(epoch.holds)
+        epoch.empty_frames(1)
+        beam = beam_for(config, rng.below(13) - 6, rng.below(13) - 6, shift)
+        beats = 1700 if index < 2 else 500 + rng.below(600)
+        epoch.random_frame(0x800 + index, beats, beam, radius=6 + rng.below(30), background=30)
+        if index in (3, 4, 5):
+            epoch.random_frame(0x880 + index, 400, (rng.below(512), rng.below(512)), radius=40, background=80)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end()
+    return image
+
+
+def core_resets():
+    image = Image("reset_core", "core reset alone, in mid-traffic and in every cycle of a transfer")
+    rng = XorShift32(0x5EED0007)
+    config = Config(step=2, ref_x=70, ref_y=58)
+    period_ps = 741
+
+    # reset in mid-frame with results pending
+    epoch = image.epoch()
+    epoch.stage(config)
+    epoch.write(model.REG_SHIFT, model.shift_word((12, -4)))
+    epoch.quiet()
+    epoch.commit()
+    epoch.release(epoch.holds)
+    epoch.random_frame(0x900, 900, beam_for(config), radius=18)
+    epoch.empty_frames(2)
+    epoch.random_frame(0x901, 2000, beam_for(config), radius=18)
+    epoch.wait_results(1)
+    epoch.wait_beats(-600)
+    epoch.end_by([R_CORE_RESET, 4, 170])
+
+    # the frames after a mid-frame reset see clean memories and reset values
+    epoch = image.epoch()
+    epoch.random_frame(0x902, 900, beam_for(Config(), 5, -3), radius=18)
+    epoch.random_frame(0x903, 800, beam_for(Config(), -4, 2), radius=18)
+    epoch.empty_frames(1)
+    epoch.quiet()
+    epoch.check_staging()
+    epoch.check_counters()
+    epoch.ready(READY_LOW)
+    epoch.release(epoch.holds)
+    epoch.empty_frames(3)
+    epoch.random_frame(0x904, 600, beam_for(Config()), radius=18)
+    epoch.wait_beats(-300)
+    epoch.end_by([R_CORE_RESET, 4, 300])
+
+    # reset in each cycle of a write transfer; the next epoch reads it back at once.
+    # The core side acts about 8 ns and 48 ns after the request, so those spans
+    # are stepped finer than a core cycle.
+    delays = list(range(0, 22000, 610)) + list(range(22000, 36000, 3300)) + list(range(36000, 62000, 610))
+    delays += list(range(62000, 90 * period_ps, 3300))
+    for delay in delays:
+        epoch = image.epoch()
+        data = rng.next()
+        epoch.events([slot(rng.below(512), rng.below(512), 0)])
+        epoch.transfer_reset(RESET_CORE, REQUEST_HOLD, True, model.REG_THRESHOLD01 + 1, data, delay, 4, 0)
+        epoch.pending_write = (model.REG_THRESHOLD01 + 1, data)
+
+    # reads met by the reset
+    for delay in range(300, 80 * period_ps, 9 * period_ps + 311):
+        epoch = image.epoch()
+        epoch.events([slot(rng.below(512), rng.below(512), 0)])
+        epoch.write(model.REG_WEIGHT47, 0x01020304)
+        epoch.transfer_reset(RESET_CORE, REQUEST_HOLD, False, model.REG_WEIGHT47, 0, delay, 4, 0,
+                             (0x01020304, Config().weight_word(1)))
+
+    # long reset with a request raised inside it
+    epoch = image.epoch()
+    epoch.random_frame(0x905, 700, beam_for(Config(), 2, 2), radius=16)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.transfer_reset(RESET_CORE, REQUEST_HOLD, False, model.REG_ID, 0, -30000, 200, 0, (ID_VALUE, ID_VALUE))
+
+    epoch = image.epoch()
+    epoch.read_value(model.REG_FRAMES, 0)
+    epoch.random_frame(0x906, 800, beam_for(Config(), -2, 1), radius=16)
+    epoch.events([slot(0, 0, 0)])
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end()
+    return image
+
+
+def register_resets():
+    image = Image("reset_reg", "register-port reset alone, in traffic, in every cycle of a transfer, and both")
+    rng = XorShift32(0x5EED0008)
+    epoch = image.epoch()
+    config = Config(step=3, ref_x=66, ref_y=61)
+    epoch.stage(config)
+    epoch.quiet()
+    epoch.commit()
+    epoch.release(epoch.holds)
+
+    # traffic runs on through register resets
+    epoch.random_frame(0xA00, 1500, beam_for(config, 1, 1), radius=20)
+    epoch.random_frame(0xA01, 1500, beam_for(config, -2, 3), radius=20)
+    epoch.empty_frames(3)
+    epoch.random_frame(0xA02, 1500, beam_for(config, 4, 0), radius=20)
+    held = epoch.hold(wait=False)
+    epoch.wait_beats(-4300)
+    epoch.register_words += [R_REG_RESET, 4, 2300]
+    epoch.read_value(model.REG_ID, ID_VALUE)
+    epoch.wait_reg(3)
+    epoch.wait_beats(-2500)
+    epoch.register_words += [R_REG_RESET, 9, 2100]
+    epoch.check_staging()
+    staged = dict(epoch.staging.words())
+
+    # reset in each clk_reg cycle of a transfer, request held or dropped
+    for request in (REQUEST_HOLD, REQUEST_DROP):
+        for cycle in range(9):
+            delay = 10000 * cycle + 1700 + 3311 * request
+            address = model.REG_THRESHOLD01 + (cycle % 4)
+            data = rng.next()
+            old = staged[address]
+            if cycle % 2 == 0:
+                epoch.transfer_reset(RESET_REG, request, True, address, data, delay, 0, 4)
+                if request == REQUEST_HOLD:
+                    epoch.read_value(address, data)
+                else:
+                    epoch.read(address, ("alt", old, data))
+            else:
+                epoch.transfer_reset(RESET_REG, request, False, address, 0, delay, 0, 4, (old, old))
+                epoch.read_value(model.REG_ID, ID_VALUE)
+            epoch.write(address, old)
+    epoch.check_staging()
+    epoch.release(held)
+    epoch.random_frame(0xA03, 900, beam_for(config, -1, -1), radius=20)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.random_frame(0xA04, 1200, beam_for(config, 3, -3), radius=20)
+    epoch.wait_beats(-600)
+    epoch.end_by([R_BOTH_RESET, 4, 4])
+
+    # both resets met by a transfer, then an access in the first cycle after
+    for delay in (900, 14000, 23000, 37000, 52000, 61000):
+        epoch = image.epoch()
+        epoch.events([slot(3, 3, 0)])
+        data = rng.next()
+        epoch.transfer_reset(RESET_CORE | RESET_REG, REQUEST_DROP, True, model.REG_THRESHOLD01 + 1, data,
+                             delay, 4, 4)
+        epoch.pending_write = (model.REG_THRESHOLD01 + 1, data)
+    epoch = image.epoch()
+    epoch.random_frame(0xA05, 700, beam_for(Config(), 0, 3), radius=16)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.check_staging()
+    epoch.release(epoch.holds)
+    epoch.end()
+    return image
+
+
+RUNS = {
+    "workload": workload,
+    "frames": frame_ends,
+    "config": configuration,
+    "loop": tracking,
+    "stress": stress,
+    "extremes": extremes,
+    "reset_core": core_resets,
+    "reset_reg": register_resets,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--summary", action="store_true")
+    arguments = parser.parse_args()
+    folder = Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in arguments.runs:
+        path, size, summary = RUNS[name]().write(folder)
+        print(f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}: {size} words, "
+              f"{len(summary)} epochs")
+        if arguments.summary:
+            for number, entry in enumerate(summary):
+                print(f"  epoch {number}: {entry}")
+
+
+if __name__ == "__main__":
+    main()
