@@ -28,18 +28,52 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL*
 
 RTL_SOURCES := rtl/bct_pkg.sv $(filter-out rtl/bct_pkg.sv,$(wildcard rtl/*.sv))
 
+# CORNERS OF THE PARTITION VIEWS
+VIEW_CORNERS := slow fast typical
+LIB_CORNER_slow := SS
+LIB_CORNER_fast := FF
+LIB_CORNER_typical := TT
+corner_libs = $(call cell_libs,$(LIB_CORNER_$(1))) $(SRAM_LIB)
+
 # LEVELS
 bct_tile_FLOW := flow/tile
 bct_tile_SOURCES ?= $(RTL_SOURCES)
 bct_tile_SDC ?= constraints/bct_tile_func.sdc
 bct_tile_MACRO_LEFS := $(SRAM_LEF)
+bct_tile_LIBS := $(SLOW_LIBS)
 
-LEVELS := bct_tile
+bct_fit_FLOW := flow/fit
+bct_fit_SOURCES ?= $(RTL_SOURCES)
+bct_fit_SDC ?= constraints/bct_fit_func.sdc
+bct_fit_MACRO_LEFS :=
+bct_fit_LIBS := $(SLOW_LIBS)
+
+# The top reads the partitions as blocks, by the abstract and the slow view of each placed partition,
+# so their RTL stays out of its synthesis.
+PARTITIONS := bct_tile bct_fit
+partition_lef = $(BUILD)/$(1)/views/$(1).lef
+partition_lib = $(BUILD)/$(1)/views/$(1)_$(2).lib
+
+bct_FLOW := flow/top
+bct_SOURCES ?= $(filter-out rtl/bct_tile.sv rtl/bct_fit.sv,$(RTL_SOURCES))
+bct_SDC ?= constraints/bct_func.sdc
+bct_MACRO_LEFS := $(foreach partition,$(PARTITIONS),$(call partition_lef,$(partition)))
+bct_LIBS := $(SLOW_LIBS) $(foreach partition,$(PARTITIONS),$(call partition_lib,$(partition),slow))
+bct_VIEWS := $(bct_MACRO_LEFS) $(filter $(BUILD)/%,$(bct_LIBS))
+
+LEVELS := bct_tile bct_fit bct
 
 PICTURE_RESOLUTION := 0.1
 
-.PHONY: all synth floorplan place picture check $(LEVELS) FORCE
-all: $(LEVELS)
+.PHONY: all levels views synth floorplan place picture check $(LEVELS) FORCE
+all: levels
+
+# Every level in order: the partitions, their views, then the top.
+levels:
+	$(MAKE) bct_tile
+	$(MAKE) bct_fit
+	$(MAKE) views
+	$(MAKE) bct
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its scripts and settings, which is rewritten only when their
@@ -58,23 +92,26 @@ $(1)_PLACED := $$($(1)_DIR)/place/3_4_detail.def
 
 $(1)_ENV = LEVEL_DIR=$$($(1)_DIR) LEVEL_FLOW=$$($(1)_FLOW) NETLIST=$$($(1)_NETLIST) \
   SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-  MACRO_LEFS="$$($(1)_MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)"
+  MACRO_LEFS="$$($(1)_MACRO_LEFS)" SLOW_LIBS="$$($(1)_LIBS)" DONT_USE="$(DONT_USE)"
 
-$(1)_LIBRARY := flow/lib/design.tcl flow/lib/reports.tcl flow/lib/scan.tcl flow/lib/clock.tcl $$($(1)_FLOW)/setup.tcl
+$(1)_LIBRARY := flow/lib/design.tcl flow/lib/outline.tcl flow/lib/pins.tcl flow/lib/reports.tcl flow/lib/scan.tcl \
+  flow/lib/clock.tcl $$($(1)_FLOW)/setup.tcl
 
 # SYNTHESIS
-$$($(1)_DIR)/stamps/synth.stamp: STAMP_FILES = $$($(1)_SOURCES) $$($(1)_SDC) $(SYNTH_SCRIPT)
-$$($(1)_DIR)/stamps/synth.stamp: STAMP_SETTINGS = $(SLOW_LIBS) $(DONT_USE) $(THREADS)
+$$($(1)_DIR)/stamps/synth.stamp: STAMP_FILES = $$($(1)_SOURCES) $$($(1)_SDC) $(SYNTH_SCRIPT) $$($(1)_VIEWS)
+$$($(1)_DIR)/stamps/synth.stamp: STAMP_SETTINGS = $($(1)_LIBS) $(DONT_USE) $(THREADS)
 
-$$($(1)_NETLIST): $$($(1)_DIR)/stamps/synth.stamp
+$$($(1)_DIR)/stamps/synth.stamp $$($(1)_DIR)/stamps/floorplan.stamp: $$($(1)_VIEWS)
+
+$$($(1)_NETLIST): $$($(1)_DIR)/stamps/synth.stamp $$($(1)_VIEWS)
 	mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_SOURCES="$$($(1)_SOURCES)" SYNTH_SDC=$$($(1)_SDC) \
-	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" TECH_LEF=$(TECH_LEF) \
+	SYNTH_LIBS="$$($(1)_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" TECH_LEF=$(TECH_LEF) \
 	SYNTH_LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS)" $(SYNTH_RUN) 2>&1 | tee $$(@D)/synth.log
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
-$$($(1)_DIR)/stamps/floorplan.stamp: STAMP_FILES = $$($(1)_LIBRARY) $$($(1)_FLOW)/floorplan.tcl $$($(1)_SDC)
-$$($(1)_DIR)/floorplan/2_floorplan.odb: $$($(1)_NETLIST) $$($(1)_DIR)/stamps/floorplan.stamp
+$$($(1)_DIR)/stamps/floorplan.stamp: STAMP_FILES = $$($(1)_LIBRARY) $$($(1)_FLOW)/floorplan.tcl $$($(1)_SDC) $$($(1)_VIEWS)
+$$($(1)_DIR)/floorplan/2_floorplan.odb: $$($(1)_NETLIST) $$($(1)_DIR)/stamps/floorplan.stamp $$($(1)_VIEWS)
 	mkdir -p $$(@D)
 	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/floorplan.tcl 2>&1 | tee $$(@D)/2_floorplan.log
 
@@ -103,10 +140,12 @@ $$($(1)_DIR)/place/3_4_detail.odb: $$($(1)_DIR)/place/3_3_repair.odb $$($(1)_DIR
 $$($(1)_PLACED): $$($(1)_DIR)/place/3_4_detail.odb
 
 # CLOCK TREE
+ifneq ($$(wildcard $$($(1)_FLOW)/clock.tcl),)
 $$($(1)_DIR)/stamps/cts.stamp: STAMP_FILES = $$($(1)_LIBRARY) $$($(1)_FLOW)/clock.tcl
 $$($(1)_DIR)/cts/4_cts.odb: $$($(1)_DIR)/place/3_4_detail.odb $$($(1)_DIR)/stamps/cts.stamp
 	mkdir -p $$(@D)
 	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/clock.tcl 2>&1 | tee $$(@D)/4_cts.log
+endif
 
 # PICTURE
 $$($(1)_DIR)/pictures/placed.png: $$($(1)_PLACED) flow/picture.tcl
@@ -119,7 +158,8 @@ $$($(1)_DIR)/pictures/placed.png: $$($(1)_PLACED) flow/picture.tcl
 $$($(1)_DIR)/reports/floorplan_check.txt: $$($(1)_PLACED) scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level $(1) --def $$< --floorplan-def $$($(1)_DIR)/floorplan/2_floorplan.def \
 	  --setup $$($(1)_FLOW)/setup.tcl --chains $$($(1)_DIR)/place/scan_chains.txt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) | tee $$@
+	  --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) | tee $$@.new
+	mv $$@.new $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-picture $(1)-check
 $(1)-synth: $$($(1)_NETLIST)
@@ -138,3 +178,29 @@ check: $(1)-check
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# One session a corner, because a session with several corners loaded writes the slow corner's
+# clock to output into every view. The abstract comes from its own session.
+define view_rules
+$(1)_VIEW_DIR := $(BUILD)/$(1)/views
+$(1)_VIEW_ENV = LEVEL_DIR=$$($(1)_DIR) LEVEL_FLOW=$$($(1)_FLOW) SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" VIEW_DIR=$$($(1)_VIEW_DIR)
+
+$(call partition_lef,$(1)): $$($(1)_DIR)/place/3_4_detail.odb flow/views.tcl flow/lib/design.tcl
+	mkdir -p $$(@D)
+	$$($(1)_VIEW_ENV) VIEW=abstract VIEW_LIBS="$(SLOW_LIBS)" $(PNR_RUN) flow/views.tcl 2>&1 | tee $$(@D)/abstract.log
+
+$(foreach corner,$(VIEW_CORNERS),
+$(call partition_lib,$(1),$(corner)): $$($(1)_DIR)/place/3_4_detail.odb flow/views.tcl flow/lib/design.tcl $$($(1)_SDC)
+	mkdir -p $$(@D)
+	$$($(1)_VIEW_ENV) VIEW=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" $(PNR_RUN) flow/views.tcl 2>&1 | tee $$(@D)/$(corner).log
+)
+
+.PHONY: $(1)-views
+$(1)-views: $(call partition_lef,$(1)) $(foreach corner,$(VIEW_CORNERS),$(call partition_lib,$(1),$(corner)))
+views: $(1)-views
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+include tools/equiv.mk

@@ -3,10 +3,13 @@ import argparse
 import re
 import sys
 import tomllib
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 MIRRORED_X = {"FN", "S"}                 # DEF names of MY and R180
+DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+CHANNEL_LIMIT = 10.0                     # plain channels between partitions, um
+EXPECTED_CHAINS = {"bct_tile": "TILE_SCAN_CHAINS", "bct_fit": "FIT_SCAN_CHAINS", "bct": "OWN_SCAN_CHAINS"}
 
 
 def layer_number(name):
@@ -53,7 +56,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "width": 0.0, "height": 0.0, "pin_x": []}
+                masters[name] = {"class": "", "width": 0.0, "height": 0.0, "pin_x": [], "pin_y": []}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
@@ -68,6 +71,7 @@ def read_lef(paths):
                 supply = words[1].rstrip(";") in {"POWER", "GROUND"}
             elif words[0] == "RECT" and pin and not supply:
                 masters[name]["pin_x"].append((float(words[1]) + float(words[3])) / 2)
+                masters[name]["pin_y"].append((float(words[2]) + float(words[4])) / 2)
             elif words[0] == "OBS":
                 pin = None
             elif words[0] == "END" and len(words) > 1:
@@ -78,75 +82,30 @@ def read_lef(paths):
     return masters
 
 
-# DEF names; FN is MY and S is R180
-MIRRORED_X = {"FN", "S"}                 # DEF names of MY and R180
-
-
-def layer_number(name):
-    match = re.fullmatch(r"M(\d+)", name)
-    return int(match.group(1)) if match else 0
-
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-# SETTINGS
-
-def read_setup(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            value = match.group(2)
-            if value.startswith("{"):
-                value = value[1:-1]
-            settings[match.group(1)] = value
-    return settings
-
-
-def read_package(path):
-    values = {}
-    for match in re.finditer(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", Path(path).read_text()):
-        values[match.group(1)] = int(match.group(2))
-    return values
-
-
-# LEF
-
-def read_lef(paths):
-    masters = {}
-    for path in paths:
-        name = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"class": "", "width": 0.0, "height": 0.0, "pin_x": []}
-            elif name and words[0] == "CLASS":
-                masters[name]["class"] = words[1]
-            elif name and words[0] == "SIZE":
-                masters[name]["width"] = float(words[1])
-                masters[name]["height"] = float(words[3])
-            elif name and words[0] == "RECT" and masters[name]["class"] == "BLOCK":
-                masters[name]["pin_x"].append((float(words[1]) + float(words[3])) / 2)
-            elif name and words[0] == "OBS":
-                name = name if masters[name]["class"] != "BLOCK" else name
-            elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-    return masters
-
-
 # DEF
+
+def polygon_area(points):
+    twice = 0.0
+    for index, (x0, y0) in enumerate(points):
+        x1, y1 = points[(index + 1) % len(points)]
+        twice += x0 * y1 - x1 * y0
+    return abs(twice) / 2.0
+
 
 def read_def(path):
     text = Path(path).read_text()
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set()}
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    design["die"] = die
+    corners = re.search(r"DIEAREA((?: \( \S+ \S+ \))+) ;", text).group(1)
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (\S+) (\S+) \)", corners)]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    design["outline"] = points
+    design["die"] = [min(xs), min(ys), max(xs), max(ys)]
+    design["core_area"] = polygon_area(points)
     for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count, _, step, _ = (int(value) for value in match.groups())
         design["rows"].append((x / units, y / units, (x + count * step) / units))
@@ -190,6 +149,14 @@ def read_def(path):
     return design
 
 
+def notch_corner(design):
+    left, bottom, right, top = design["die"]
+    for x, y in design["outline"]:
+        if x not in (left, right) and y not in (bottom, top):
+            return x, y
+    return None
+
+
 def footprint(component, master):
     width, height = master["width"], master["height"]
     if component["orient"] in {"E", "W", "FE", "FW"}:
@@ -201,6 +168,15 @@ def overlap(box, other):
     width = min(box[2], other[2]) - max(box[0], other[0])
     height = min(box[3], other[3]) - max(box[1], other[1])
     return max(0.0, width) * max(0.0, height)
+
+
+def cell_area(layout, masters):
+    area = 0.0
+    for component in layout["components"].values():
+        master = masters.get(component["master"])
+        if master:
+            area += master["width"] * master["height"]
+    return area
 
 
 # CHECKS
@@ -219,20 +195,31 @@ def check_utilization(checks, design, masters, floorplan, target):
     for label, layout in (("floorplan", floorplan), ("placed", design)):
         if layout is None:
             continue
-        area = 0.0
-        for component in layout["components"].values():
-            master = masters.get(component["master"])
-            if master:
-                area += master["width"] * master["height"]
-        die = layout["die"]
-        core = (die[2] - die[0]) * (die[3] - die[1])
-        percent = 100.0 * area / core
+        percent = 100.0 * cell_area(layout, masters) / layout["core_area"]
         if label == "floorplan":
             checks.judge("utilization/floorplan", abs(percent - 100.0 * target) <= 1.0,
                          f"{percent:.1f}% against {100.0 * target:.0f}% within 1 point")
         else:
             checks.judge("utilization/placed", percent >= 100.0 * target - 1.0,
                          f"{percent:.1f}% (cells, taps and SRAMs over the core)")
+
+
+def check_outline(checks, design, masters, settings):
+    left, bottom, right, top = design["die"]
+    width, height = right - left, top - bottom
+    ratio = float(settings["aspect_ratio"])
+    checks.judge("outline/aspect", abs(height / width - ratio) <= 0.01 * ratio,
+                 f"{width:.3f} x {height:.3f} um, height over width {height / width:.4f} against {ratio}")
+    corner = notch_corner(design)
+    expected = (left + width / 2, bottom + height / 2)
+    near = corner is not None and abs(corner[0] - expected[0]) <= 0.1 and abs(corner[1] - expected[1]) <= 0.3
+    checks.judge("outline/notch", len(design["outline"]) == 6 and near,
+                 f"{len(design['outline'])} corners, inner corner at {corner}, north-east quarter at "
+                 f"({expected[0]:.3f}, {expected[1]:.3f})")
+    percent = 100.0 * cell_area(design, masters) / design["core_area"]
+    checks.judge("utilization/placed", percent <= 100.0,
+                 f"{percent:.1f}% (cells, taps and partitions over the L-shaped core of "
+                 f"{design['core_area']:.1f} um2)")
 
 
 def find_srams(design, masters, settings):
@@ -259,9 +246,7 @@ def check_macros(checks, design, masters, settings):
     if len(srams) != 8:
         return srams
     master = masters[settings["sram_master"]]
-    bottom = min(row[1] for row in design["rows"]) if design["rows"] else design["die"][1]
     channel = float(settings["accumulate_channel"])
-    plain_limit = 10.0
     for bank in range(4):
         a_name, a = srams[(bank, "a")]
         b_name, b = srams[(bank, "b")]
@@ -275,7 +260,8 @@ def check_macros(checks, design, masters, settings):
         if bank < 3:
             next_a = srams[(bank + 1, "a")][1]
             plain = next_a["x"] - (b["x"] + master["width"])
-            checks.judge(f"macros/plain{bank}", 0.0 <= plain <= plain_limit, f"{plain:.2f} um, at most {plain_limit} um")
+            checks.judge(f"macros/plain{bank}", 0.0 <= plain <= CHANNEL_LIMIT,
+                         f"{plain:.2f} um, at most {CHANNEL_LIMIT} um")
     fixed = sum(1 for _, component in srams.values() if component["status"] == "FIXED")
     checks.judge("macros/fixed", fixed == 8, f"{fixed} of 8 SRAMs fixed")
     return srams
@@ -316,20 +302,107 @@ def check_keepouts(checks, design, masters, settings, srams):
             checks.judge(f"keepouts/plain{bank}", inside == 0, f"{inside} cells in the plain channel")
 
 
+# The pin edge of a partition is the side where its signal pins lie, after its orientation.
+def pin_edge(component, master):
+    centre_y = sum(master["pin_y"]) / max(1, len(master["pin_y"]))
+    north_in_r0 = centre_y > master["height"] / 2
+    flipped = component["orient"] in {"FS", "S"}
+    return "north" if north_in_r0 != flipped else "south"
+
+
+def check_partitions(checks, design, masters, settings):
+    south_names = settings["tile_names"].split()
+    names = south_names + [settings["north_tile"], settings["fit_name"]]
+    found = {name: design["components"].get(name) for name in names}
+    missing = [name for name, component in found.items() if component is None]
+    checks.judge("partitions/found", not missing, f"{len(names) - len(missing)} of {len(names)} partitions"
+                 + (f", missing {', '.join(missing)}" if missing else ""))
+    if missing:
+        return
+    boxes = {name: footprint(component, masters[component["master"]]) for name, component in found.items()}
+    fixed = sum(1 for component in found.values() if component["status"] == "FIXED")
+    checks.judge("partitions/fixed", fixed == len(names), f"{fixed} of {len(names)} partitions fixed")
+
+    for name in south_names:
+        component = found[name]
+        edge = pin_edge(component, masters[component["master"]])
+        checks.judge(f"partitions/{name}", component["orient"] == DEF_ORIENT["R0"] and edge == "north",
+                     f"{component['orient']} at ({component['x']:.3f}, {component['y']:.3f}), pin edge {edge}")
+    rows = {round(boxes[name][1], 2) for name in south_names}
+    checks.judge("partitions/south_row", len(rows) == 1, f"south tiles on y {', '.join(map(str, sorted(rows)))}")
+    for west, east in zip(south_names, south_names[1:]):
+        gap = boxes[east][0] - boxes[west][2]
+        checks.judge(f"channels/{west}-{east}", 0.0 <= gap <= CHANNEL_LIMIT,
+                     f"{gap:.3f} um, at most {CHANNEL_LIMIT} um")
+
+    north = settings["north_tile"]
+    component = found[north]
+    edge = pin_edge(component, masters[component["master"]])
+    west_most = min(boxes[name][0] for name in south_names)
+    checks.judge(f"partitions/{north}", component["orient"] == DEF_ORIENT["MX"] and edge == "south"
+                 and abs(boxes[north][0] - west_most) < 0.1,
+                 f"{component['orient']} at ({component['x']:.3f}, {component['y']:.3f}), pin edge {edge}")
+    central = boxes[north][1] - max(boxes[name][3] for name in south_names)
+    checks.judge("channels/central", 0.0 <= central <= CHANNEL_LIMIT,
+                 f"{central:.3f} um between the south tiles and {north}, at most {CHANNEL_LIMIT} um")
+
+    fit = settings["fit_name"]
+    gap = boxes[fit][0] - boxes[north][2]
+    corner = notch_corner(design)
+    inside = corner is not None and boxes[fit][2] <= corner[0] and boxes[fit][1] >= corner[1] - 0.1
+    checks.judge(f"partitions/{fit}", found[fit]["orient"] == "N" and 0.0 <= gap <= CHANNEL_LIMIT
+                 and inside, f"{found[fit]['orient']}, {gap:.3f} um east of {north}, west of and above the "
+                 f"notch's inner corner: {inside}")
+
+
+def expected_side(name, sides):
+    for pattern, side in sides:
+        if re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name):
+            return side
+    return None
+
+
 def check_pins(checks, design, settings):
-    die = design["die"]
-    edge = settings["pin_edge"]
-    coordinate = {"top": ("y", die[3]), "bottom": ("y", die[1]), "left": ("x", die[0]), "right": ("x", die[2])}[edge]
-    layer = settings["pin_layer_vertical"] if edge in {"top", "bottom"} else settings["pin_layer_horizontal"]
-    wrong = []
+    words = settings.get("pin_sides", f"* {settings.get('pin_edge', '')}").split()
+    sides = list(zip(words[0::2], words[1::2]))
+    left, bottom, right, top = design["die"]
+    corner = notch_corner(design)
+    vertical = settings["pin_layer_vertical"]
+    horizontal = settings["pin_layer_horizontal"]
+
+    def on_side(pin, side):
+        x, y = pin["x"], pin["y"]
+        if x is None:
+            return False
+        if side == "top":
+            return abs(y - top) <= 0.1 and pin["layer"] == vertical
+        if side == "bottom":
+            return abs(y - bottom) <= 0.1 and pin["layer"] == vertical
+        if side == "left":
+            return abs(x - left) <= 0.1 and pin["layer"] == horizontal
+        if side == "right":
+            return abs(x - right) <= 0.1 and pin["layer"] == horizontal
+        if side == "notch" and corner:
+            up_edge = abs(x - corner[0]) <= 0.1 and y >= corner[1] and pin["layer"] == horizontal
+            along_edge = abs(y - corner[1]) <= 0.1 and x >= corner[0] and pin["layer"] == vertical
+            return up_edge or along_edge
+        return False
+
+    counts = Counter()
+    wrong = defaultdict(list)
     for name, pin in design["pins"].items():
         if pin["special"]:
             continue
-        if pin[coordinate[0]] is None or abs(pin[coordinate[0]] - coordinate[1]) > 0.1 or pin["layer"] != layer:
-            wrong.append(name)
-    signal = sum(1 for pin in design["pins"].values() if not pin["special"])
-    checks.judge("pins/edge", not wrong, f"{signal - len(wrong)} of {signal} signal pins on the {edge} edge in {layer}"
-                 + (f", not {', '.join(wrong[:3])}" if wrong else ""))
+        side = expected_side(name, sides)
+        counts[side] += 1
+        if side is None or not on_side(pin, side):
+            wrong[side].append(name)
+    for side in sorted(counts, key=str):
+        bad = wrong[side]
+        layer = vertical if side in {"top", "bottom"} else horizontal if side in {"left", "right"} else \
+            f"{horizontal} and {vertical}"
+        checks.judge(f"pins/{side}", not bad, f"{counts[side] - len(bad)} of {counts[side]} signal pins on the "
+                     f"{side} edge in {layer}" + (f", not {', '.join(bad[:3])}" if bad else ""))
 
 
 def check_layers(checks, design, settings, limits):
@@ -345,8 +418,10 @@ def check_layers(checks, design, settings, limits):
     supply = {pin["layer"] for pin in design["pins"].values() if pin["special"]}
     checks.judge("layers/supply_pins", supply == {settings["power_pin_layer"]},
                  f"supply pins on {', '.join(sorted(supply))}")
-    checks.judge("layers/grid", all(layer_number(layer) <= layer_number(top) for layer in design["special_layers"]),
-                 f"grid on {', '.join(sorted(design['special_layers'], key=layer_number))}")
+    supply_top = limits.get("routing", {}).get("top_supply_layer", top)
+    checks.judge("layers/grid", all(layer_number(layer) <= layer_number(supply_top)
+                                    for layer in design["special_layers"]),
+                 f"grid on {', '.join(sorted(design['special_layers'], key=layer_number))} within M1-{supply_top}")
 
 
 def check_chains(checks, design, settings, package, chain_file):
@@ -356,7 +431,7 @@ def check_chains(checks, design, settings, package, chain_file):
         chain, order, domain, instance = line.split()
         chains[int(chain)].append((int(order), unescape(instance)))
         domains[int(chain)].add(domain)
-    expected = package.get("TILE_SCAN_CHAINS") if settings["design"] == "bct_tile" else None
+    expected = package.get(EXPECTED_CHAINS.get(settings["design"], ""))
     expected = expected or len([pin for pin in design["pins"] if pin.startswith("scan_in[")])
     checks.judge("chains/count", len(chains) == expected, f"{len(chains)} chains, {expected} expected")
 
@@ -364,6 +439,13 @@ def check_chains(checks, design, settings, package, chain_file):
     longest = max((len(members) for members in chains.values()), default=0)
     checks.judge("chains/length", longest <= limit, f"longest {longest} flops, at most {limit}")
     checks.judge("chains/domains", all(len(names) == 1 for names in domains.values()), "one clock domain a chain")
+    if "scan_domains" in settings:
+        words = settings["scan_domains"].split()
+        wanted = {domain: int(count) for domain, count in zip(words[0::2], words[1::2])}
+        found = Counter(next(iter(names)) for names in domains.values() if len(names) == 1)
+        checks.judge("chains/split", dict(found) == wanted,
+                     ", ".join(f"{count} on {domain}" for domain, count in sorted(found.items()))
+                     + f", {', '.join(f'{count} on {domain}' for domain, count in sorted(wanted.items()))} expected")
 
     listed = [instance for members in chains.values() for _, instance in members]
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
@@ -386,9 +468,9 @@ def check_chains(checks, design, settings, package, chain_file):
         inversions = 0
         while net in driver:
             master = design["components"].get(driver[net], {}).get("master", "")
-            if not re.match(r"(BUF|HB|INV)", master):
+            if not re.match(r"(BUF|HB|INV|CKINV)", master):
                 break
-            inversions += master.startswith("INV")
+            inversions += master.startswith(("INV", "CKINV"))
             net = net_of.get((driver[net], "A"))
         return net, inversions % 2
 
@@ -431,9 +513,15 @@ def main():
     limits = tomllib.loads(limits_path.read_text()) if limits_path.exists() else {}
 
     checks = Checks()
-    check_utilization(checks, design, masters, floorplan, float(settings["utilization"]))
-    srams = check_macros(checks, design, masters, settings)
-    check_keepouts(checks, design, masters, settings, srams)
+    if "utilization" in settings:
+        check_utilization(checks, design, masters, floorplan, float(settings["utilization"]))
+    else:
+        check_outline(checks, design, masters, settings)
+    if "sram_master" in settings:
+        srams = check_macros(checks, design, masters, settings)
+        check_keepouts(checks, design, masters, settings, srams)
+    if "tile_master" in settings:
+        check_partitions(checks, design, masters, settings)
     check_pins(checks, design, settings)
     check_layers(checks, design, settings, limits)
     check_chains(checks, design, settings, package, args.chains)

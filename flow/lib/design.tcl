@@ -15,9 +15,13 @@ proc read_libraries {} {
 
 # TIMING SETUP
 # The platform's clock wire value (51 ohm/um) is far above M5's, on which the tree will be built.
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, so they take the
+# extraction rules' values.
 proc read_timing {} {
   read_sdc $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
 }
 

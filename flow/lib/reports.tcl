@@ -1,11 +1,30 @@
+# Area of a rectilinear outline, such as an L-shaped core, from its corners in database units.
+proc polygon_area {points} {
+  set twice 0
+  set count [llength $points]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $points $index] x0 y0
+    lassign [lindex $points [expr {($index + 1) % $count}]] x1 y1
+    incr twice [expr {$x0 * $y1 - $x1 * $y0}]
+  }
+  return [expr {abs($twice) / 2.0 / [ord::microns_to_dbu 1.0] / [ord::microns_to_dbu 1.0]}]
+}
+
 # Stage figures, one file a stage under the level's reports folder.
 proc report_stage {name {routability 0}} {
   set folder $::env(LEVEL_DIR)/reports
   file mkdir $folder
   set block [ord::get_db_block]
 
+  # The core of an L-shaped die is kept as its bounding box, so the die's outline stands in for it
+  # where the two boxes agree.
   set core [$block getCoreArea]
+  set die [$block getDieArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  if {[$core xMin] == [$die xMin] && [$core yMin] == [$die yMin] && [$core xMax] == [$die xMax] \
+    && [$core yMax] == [$die yMax]} {
+    set core_area [polygon_area [[$block getDieAreaPolygon] getPoints]]
+  }
   set cell_area 0.0
   set macro_area 0.0
   set cells 0

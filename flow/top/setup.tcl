@@ -1,0 +1,54 @@
+# DESIGN
+set design bct
+set tile_master bct_tile
+set fit_master bct_fit
+set tile_names {u_tile0 u_tile1 u_tile2}       ;# west to east along the south edge
+set north_tile u_tile3
+set fit_name u_fit
+
+# FLOORPLAN
+set site asap7sc7p5t
+set channel 9.9                                ;# at most 10 between partitions, less what track snapping moves
+set macro_halo 1.0
+set aspect_ratio 0.5                           ;# height over width of the outline's bounding box
+set result_pattern u_result.*
+set result_reach 36.0                          ;# of the result region along each channel
+
+# LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set top_signal_layer M7
+
+# PINS
+# The event pins take the notch's two inner edges, the result bus the west edge and everything else
+# the south edge. Each port takes the side of the first pattern that matches it.
+set pin_sides {ev_* notch res_* left * bottom}
+set notch_pin_pitch 0.96
+set notch_pin_start 2.0                        ;# from the notch's inner corner
+set result_pin_pitch 0.48                      ;# centred on the central channel
+
+# POWER
+set power_pin_layer M9
+set m5_strap_pitch 10.8
+set m6_strap_pitch 10.8
+set m7_strap_pitch 21.6
+set mesh_pitch 43.2                            ;# M8 and M9
+set tile_power_pin_layer M6
+set fit_power_pin_layer M5
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+# The top's own chains only. Its other scan ports pass straight through to the partitions.
+set scan_enable scan_en
+set scan_chains 4                              ;# OWN_SCAN_CHAINS
+set scan_domains {clk_core 3 clk_reg 1}
+set scan_max_flops 2000
+set scan_not_last {*stage1*}                   ;# first stages of synchronizers
+
+# PLACEMENT
+set place_density 0.60
