@@ -132,6 +132,7 @@ module bct_reg_block
   logic       select_grid_q;
   logic       select_shift_q;
   logic       select_commit_q;
+  logic [14:0] select_read_q;                            // one-hot read address, decoded a cycle ahead
   logic [3:0] write_threshold;
   logic [1:0] write_weight;
   logic       write_grid;
@@ -154,6 +155,9 @@ module bct_reg_block
     select_grid_q <= capture_write_q & (capture_address_q == REG_GRID);
     select_shift_q <= capture_write_q & (capture_address_q == REG_SHIFT);
     select_commit_q <= capture_write_q & (capture_address_q == REG_COMMIT);
+    for (int address = 0; address <= int'(REG_FRAMES); address++) begin
+      select_read_q[address] <= capture_address_q == 8'(address);
+    end
   end
 
   assign write_threshold = {4{perform}} & select_threshold_q;
@@ -319,24 +323,23 @@ module bct_reg_block
 
   // READ MUX
 
+  // The read address is decoded in the cycle before the access, so that the
+  // mux from the staging set, shift and counters starts from flops.
   always_comb begin
     read_value = '0;
-    case (capture_address_q)
-      REG_ID: read_value = ID_VALUE;
-      REG_STATUS: read_value = {30'd0, active_loop_q, input_up};
-      REG_THRESHOLD01: read_value = staging_threshold[31:0];
-      REG_THRESHOLD23: read_value = staging_threshold[63:32];
-      REG_THRESHOLD45: read_value = staging_threshold[95:64];
-      REG_THRESHOLD67: read_value = staging_threshold[127:96];
-      REG_WEIGHT03: read_value = staging_weight[31:0];
-      REG_WEIGHT47: read_value = staging_weight[63:32];
-      REG_GRID: read_value = {staging_loop_q, 8'd0, staging_ref_y_q, 1'b0, staging_ref_x_q, 5'd0, staging_step_q};
-      REG_SHIFT: read_value = {6'd0, staging_shift_y_q, 6'd0, staging_shift_x_q};
-      REG_SHIFT_NOW: read_value = {6'd0, shift_y, 6'd0, shift_x};
-      REG_DROPPED: read_value = dropped;
-      REG_FRAMES: read_value = {16'd0, frames};
-      default: read_value = '0;
-    endcase
+    read_value |= {32{select_read_q[4'(REG_ID)]}} & ID_VALUE;
+    read_value |= {32{select_read_q[4'(REG_STATUS)]}} & {30'd0, active_loop_q, input_up};
+    read_value |= {32{select_read_q[4'(REG_THRESHOLD01)]}} & staging_threshold[31:0];
+    read_value |= {32{select_read_q[4'(REG_THRESHOLD23)]}} & staging_threshold[63:32];
+    read_value |= {32{select_read_q[4'(REG_THRESHOLD45)]}} & staging_threshold[95:64];
+    read_value |= {32{select_read_q[4'(REG_THRESHOLD67)]}} & staging_threshold[127:96];
+    read_value |= {32{select_read_q[4'(REG_WEIGHT03)]}} & staging_weight[31:0];
+    read_value |= {32{select_read_q[4'(REG_WEIGHT47)]}} & staging_weight[63:32];
+    read_value |= {32{select_read_q[4'(REG_GRID)]}} & {staging_loop_q, 8'd0, staging_ref_y_q, 1'b0, staging_ref_x_q, 5'd0, staging_step_q};
+    read_value |= {32{select_read_q[4'(REG_SHIFT)]}} & {6'd0, staging_shift_y_q, 6'd0, staging_shift_x_q};
+    read_value |= {32{select_read_q[4'(REG_SHIFT_NOW)]}} & {6'd0, shift_y, 6'd0, shift_x};
+    read_value |= {32{select_read_q[4'(REG_DROPPED)]}} & dropped;
+    read_value |= {32{select_read_q[4'(REG_FRAMES)]}} & {16'd0, frames};
   end
 
 endmodule
