@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+OVERFLOW_LIMIT = 0.10                    # the placer's final density overflow
+
+
+def read_report(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"(\w+)\s+(.*\S)", line)
+        if match:
+            figures[match.group(1)] = match.group(2)
+    return figures
+
+
+def read_pending(path):
+    keys = set()
+    if not Path(path).exists():
+        return keys
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def listed(pending, level, check):
+    return f"{level}:{check}" in pending or any(
+        key.startswith(f"{level}:{check}:") for key in pending)
+
+
+def number(figures, key, path):
+    if key not in figures:
+        raise SystemExit(f"FAIL {path}: no figure {key}")
+    try:
+        return float(figures[key])
+    except ValueError:
+        raise SystemExit(f"FAIL {path}: figure {key} is not a number: {figures[key]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    figures = read_report(args.report)
+    pending = read_pending(args.pending)
+    failures = []
+    notes = []
+
+    # SLACK
+    wns = number(figures, "wns_ps", args.report)
+    if wns < 0:
+        if listed(pending, args.level, "slack"):
+            notes.append(f"WNS {wns} ps, listed in {args.pending}")
+        else:
+            failures.append(f"negative slack: WNS {wns} ps")
+
+    # ROUTABILITY
+    if "routes_clean" in figures and figures["routes_clean"] != "1":
+        if listed(pending, args.level, "routing"):
+            notes.append(f"congestion listed in {args.pending}")
+        else:
+            failures.append(f"congestion: {figures.get('congestion', 'no forecast')}")
+    for key in ("placement_overflow",):
+        if key in figures:
+            overflow = number(figures, key, args.report)
+            if overflow > OVERFLOW_LIMIT:
+                failures.append(f"{key} {overflow} over {OVERFLOW_LIMIT}")
+
+    for note in notes:
+        print(f"NOTE {args.level}: {note}")
+    for failure in failures:
+        print(f"FAIL {args.level}: {failure}")
+    if failures:
+        sys.exit(1)
+    print(f"PASS {args.level}: {figures.get('stage', args.report)} WNS {wns} ps")
+
+
+if __name__ == "__main__":
+    main()
