@@ -203,4 +203,28 @@ views: $(1)-views
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+# CONTINUOUS INTEGRATION
+# The bench with its mutants, then every level through placement, each placed level held to its
+# stage figures and to the sign-off's early checks, then equivalence of the last netlists.
+SIGNOFF := signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-bench ci-stages ci-early
+ci: ci-bench
+	$(MAKE) levels
+	$(MAKE) ci-stages ci-early
+	$(MAKE) equiv
+
+ci-bench:
+	$(SIGNOFF) run signoff/bct.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct.ci
+	$(SIGNOFF) run signoff/bct_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_tile.ci
+	$(SIGNOFF) run signoff/bct_fit.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_fit.ci
+
+ci-stages:
+	$(foreach level,$(LEVELS),python3 scripts/check_stage.py --level $(level) --report $(BUILD)/$(level)/reports/3_4_detail.txt &&) true
+
+ci-early:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $($(level)_PLACED) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(level).early &&) true
+
 include tools/equiv.mk

@@ -9,11 +9,16 @@ def = "build/bct/place/3_4_detail.def"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# Views of the placed partitions until they are routed.
 [[macro]]
 name = "bct_tile"
+lef = "build/bct_tile/views/bct_tile.lef"
+lib = { slow = "build/bct_tile/views/bct_tile_slow.lib", typical = "build/bct_tile/views/bct_tile_typical.lib", fast = "build/bct_tile/views/bct_tile_fast.lib" }
 
 [[macro]]
 name = "bct_fit"
+lef = "build/bct_fit/views/bct_fit.lef"
+lib = { slow = "build/bct_fit/views/bct_fit_slow.lib", typical = "build/bct_fit/views/bct_fit_typical.lib", fast = "build/bct_fit/views/bct_fit_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -30,6 +35,13 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# The scan ports carry no data in functional mode; the SDC gives them the shift mode's budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
