@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed twice before and during the RTL by readers who had only
+the requirements and the plan. Each finding below is a failing case worked
+through the plan. The table gives the fix that the plan and the interface
+specification now carry, and the testbench run or flow run that covers it.
+Bench runs are named by their plusargs (``test=NAME``). The result column
+gives what that run showed on the RTL at the commit that added this table;
+rows that wait for a later stage say so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 24 18 16
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - 1
+     - high
+     - One beat ends two frames (slot 0 ends frame n, slot 1 is an empty
+       slot with end of frame, slot 2 starts frame n+2). Holding the whole
+       beat waits on a marker inside the held beat, so ``ev_ready`` stays low
+       for ever.
+     - Beats enter an input buffer and the ingress releases one frame's
+       slots at a time, so the hold is per segment.
+     - ``test=frames``: frame ends in every slot position, several in one
+       beat, empty frames
+     - passes
+   * - 2
+     - high
+     - After a reset the SRAMs keep their counts, since only the last stream
+       pass clears them. The first results after reset include old events,
+       or X in a four-state run.
+     - Each tile clears all eight SRAMs after ``rst_n`` (128 cycles) and
+       holds ``ev_ready`` low until then.
+     - ``test=reset_core``: reset in mid-frame, then known frames against
+       the model. Four-state reset run: not built yet.
+     - passes; four-state run open
+   * - 3
+     - high
+     - The base tile leaves the multiplicity unread, synthesis drops it, and
+       the ECO would need 48 to 144 flops at the queues instead of about
+       eight.
+     - The multiplicity is carried through the port registers and every
+       queue entry to each accumulate unit, and an entry is valid when it is
+       not zero.
+     - Tile synthesis keeps the multiplicity in every queue entry. The ECO
+       script's cell count against 2% of tile cells: not built yet.
+     - synthesis kept; ECO open
+   * - 4
+     - medium
+     - A threshold update takes four register writes, so some straddle a
+       swap and that frame runs with half-updated thresholds. Copying at the
+       swap also changes the fit's weights while it finishes the previous
+       frame.
+     - Staging registers and a commit. The top captures the whole active
+       set at the swap, and the fit loads its own copy with the frame's first
+       zone sum.
+     - ``test=config``: commits at several points of the frame sequence,
+       each result checked against the old or the new set, never a mix
+     - passes
+   * - 5
+     - medium
+     - With ``rst_reg_n`` held alone, ``reg_req`` still reaches the core
+       synchronizer and a write takes effect while the port is in reset.
+     - ``reg_req`` passes a ``clk_reg`` flop that the register reset clears.
+       The interface specification states the outcomes of a transfer that a
+       reset meets.
+     - ``test=reset_reg``: a reset in each ``clk_reg`` cycle of a transfer,
+       both resets together, an access in the first cycle after
+     - passes
+   * - 6
+     - medium
+     - An empty (blanked) frame gives all-zero scores, a corner peak and a
+       three-step shift update, which spoils the frame two later.
+     - An empty frame gives a flagged result, skips the stream phase and
+       leaves the shift unchanged.
+     - ``test=loop``: tracking with blanked frames, shift checked against the
+       model
+     - passes
+   * - 7
+     - medium
+     - Holding a slot at the port makes ``ev_ready`` depend on ``ev_data``
+       in one cycle: 119 ps pin to pin, against about 200 ps for the shortest
+       gate chain at SS.
+     - ``ev_ready`` and ``res_valid`` come from flops, and the hold is
+       behind the input buffer.
+     - Top placement, timing in ``func`` at the slow corner (port paths)
+     - see the top's placement record
+   * - 8
+     - medium
+     - 550 ps of logic per stage leaves no room for a scan flop's clock to
+       output and setup with derates, skew and clock OCV.
+     - About 450 ps of nominal logic and wire per stage.
+     - Placed timing at SS with scan flops, clock gates, 5% OCV and
+       uncertainty at every level
+     - see the placement records
+   * - 9
+     - medium
+     - If the swap waits for the fit tail, a frame's shift comes about 4,120
+       cycles after its last event, over the 4,096 bound.
+     - The fit's tail runs beside the next frame's first pass, and the swap
+       waits only for its input FIFOs.
+     - ``test=workload``: ``FIGURE shift_latency_cycles``
+     - 3,660 cycles
+   * - 10
+     - low
+     - The frame period was given as 3,616 cycles, but the marker drain is
+       in series with every frame.
+     - The budget gives 3,664 cycles.
+     - ``test=workload``: ``FIGURE frame_cycles``
+     - 3,599 cycles
+
+The first review noted without a fault that the bypass relies on a read on
+the edge of a masked write to the same word returning the old word. The
+interface specification states it as a requirement on the memory, and the
+project's model of the macro behaves so.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 24 18 16
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - 11
+     - high
+     - ``res_ready`` is low while five frames arrive 4,096 cycles apart. The
+       four-entry FIFO fills and the fifth center has nowhere to go. Two
+       beats of empty frames can end eight frames within a few cycles.
+     - The ingress passes a frame's end only when a result entry is free for
+       it, empty frames included, so a stalled output stops ``ev_ready``.
+     - ``test=stress``: ``res_ready`` low over several frames and empty
+       frames, the input must stop and no result may be lost
+     - passes
+   * - 12
+     - high
+     - A commit during a frame's first pass reaches the fit, which loads its
+       copy with the first zone sum, but not the tiles, which took theirs at
+       the swap. The center and the loop's next shift are then wrong.
+     - The top captures the whole set at the swap, and the fit and the
+       shift update take it from that capture.
+     - ``test=config``: commits at several points, including the first pass
+     - passes
+   * - 13
+     - high
+     - The host commits new weights while the loop tracks a shift of 40
+       pixels. The commit copies the old staged shift, the next frame is
+       binned 10 bins off and the loop needs several frames to recover.
+     - A commit changes the shift only if ``SHIFT`` was written since the
+       previous commit.
+     - ``test=config`` (a commit of other settings keeps the shift) and
+       ``test=loop`` (a committed shift while the loop runs)
+     - passes
+   * - 14
+     - medium
+     - A single ingress register with a registered ready takes a beat only
+       every second cycle, so a frame of 4,096 full beats needs about 8,192
+       cycles.
+     - A two-entry input buffer with ``ev_ready`` from its next-state
+       occupancy.
+     - ``test=workload``: frames of 4,096 full beats spread over the banks,
+       with a beat taken every cycle
+     - passes
+   * - 15
+     - medium
+     - An empty frame that follows a non-empty one at once gives its result
+       about 200 cycles before the frame ahead of it.
+     - Results leave in frame order: result entries are allocated at frame
+       end, and an empty frame's entry waits behind the earlier ones.
+     - ``test=frames``: results checked in frame order with empty frames
+       right after non-empty ones
+     - passes
