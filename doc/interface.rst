@@ -113,8 +113,10 @@ frame, so a frame may have no event at all. One beat may end several frames,
 and the slots after an end of frame belong to the next frame. ``ev_valid``
 may be low in any cycle, also within a frame.
 
-The input takes one beat every cycle while the block keeps up, so a frame of
-4,096 full beats is taken in 4,096 cycles when the block has room for it.
+Every bank of every tile takes one event per cycle. In a frame where no bank
+gets more than one event per beat, ``ev_ready`` stays high from the frame's
+third beat to its last, so a frame of 4,096 full beats spread over the banks
+is taken at one beat per cycle.
 
 Frames are numbered from 0 after a core reset. The number counts every end of
 frame, of empty frames too, and wraps at 65,536.
@@ -321,7 +323,8 @@ requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 the ``clk_core`` domain, the requester lowers ``reg_req``, and the port lowers
 ``reg_ack``. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay stable
 while ``reg_req`` is 1. ``reg_rdata`` holds its value from the rise of
-``reg_ack`` until the next acknowledge. A new request may be raised as soon as
+``reg_ack`` until the next acknowledge, and is 0 from a register-port reset
+until the first acknowledge after it. A new request may be raised as soon as
 ``reg_ack`` is low. A transfer takes about 6 ``clk_reg`` cycles.
 
 Resets and transfers:
