@@ -217,7 +217,7 @@ ci: ci-bench
 	$(MAKE) equiv
 
 ci-bench:
-	$(SIGNOFF) run signoff/bct.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct.ci
+	$(SIGNOFF) run signoff/bct.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct.ci
 	$(SIGNOFF) run signoff/bct_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_tile.ci
 	$(SIGNOFF) run signoff/bct_fit.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_fit.ci
 
@@ -228,3 +228,4 @@ ci-early:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $($(level)_PLACED) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(level).early &&) true
 
 include tools/equiv.mk
+include checks.mk
