@@ -24,3 +24,10 @@ PNR_LOG_FIGURES = sed -n \
 # SIMULATION AND EQUIVALENCE
 SIM_RUN = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --config
+
+# SIMULATION CHECKS
+# The scan and reset benches: a file list, a top and further options. Netlists run with the timing
+# blocks of the cell models off.
+SIM_THREADS ?= 4
+SIM_NETLIST_OPTIONS := -nospecify
+sim_bench = $(SIM_RUN) --threads $(SIM_THREADS) $(3) -f $(1) --top $(2)
