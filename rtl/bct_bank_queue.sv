@@ -61,6 +61,6 @@ module bct_bank_queue #(
   assign head_entry = entries[read_pointer];
 
   // NO OVERFLOW
-  assert property (@(posedge clk) disable iff (reset) 6'(count) + 6'(write_count) <= 6'(DEPTH) + 6'(pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) 6'(count) + 6'(write_count) <= 6'(DEPTH) + 6'(pop));
 
 endmodule

@@ -180,12 +180,12 @@ module bct_fit_center
   end
 
   // CHECKS
-  one_frame_at_a_time : assert property (@(posedge clk) disable iff (!rst_n) !(done && busy));
-  parabola_opens_down : assert property (@(posedge clk) disable iff (!rst_n)
+  one_frame_at_a_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(done && busy));
+  parabola_opens_down : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     busy && phase == PHASE_DIFFERENCE && !on_edge |-> curvature > 0);
   // The peak registers and the step copy are read in place, so the next frame
   // must not reach them before the center is out.
-  inputs_held : assert property (@(posedge clk) disable iff (!rst_n)
+  inputs_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     busy |-> $stable(step) && $stable(peak_score) && $stable(peak_column) && $stable(peak_row)
       && $stable(minus_x) && $stable(plus_x) && $stable(minus_y) && $stable(plus_y));
 

@@ -434,6 +434,6 @@ module bct_tile (
   );
 
   // HANDSHAKE RULES
-  assert property (@(posedge clk_core) disable iff (reset) swap_port |-> ctl_ready);
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) swap_port |-> ctl_ready);
 
 endmodule

@@ -61,6 +61,6 @@ module bct_tile_beat_fifo #(
   assign head_data = entries[read_pointer];
 
   // NO OVERFLOW
-  assert property (@(posedge clk) disable iff (reset) push |-> (count < (POINTER_BITS + 1)'(DEPTH) || pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (count < (POINTER_BITS + 1)'(DEPTH) || pop));
 
 endmodule
