@@ -233,12 +233,14 @@ def loop_update(shift, displacement):
 
 @dataclass
 class Commit:
-    """A commit: the active set after it, the shift it carries (or None), and the
-    frames that may first take each."""
+    """A commit: the active set after it, the shift it carries (or None), the
+    frames that may first take each, and whether it may drop the loop update
+    that waits for its shift's first frame to start."""
     config: Config
     shift: tuple = None
     config_frames: tuple = (0,)
     shift_frames: tuple = (None,)
+    drops: tuple = (False, True)
 
 
 @dataclass
@@ -324,7 +326,7 @@ def choices(commits, frame_count):
     options = []
     for commit in commits:
         pairs = []
-        drops = (None,) if commit.shift is None else (False, True)
+        drops = (None,) if commit.shift is None else commit.drops
         for config_frame in commit.config_frames:
             for shift_frame in commit.shift_frames:
                 for drop in drops:
@@ -415,7 +417,8 @@ def expand(kind, seed, count, a=0, b=0, c=0, listed=()):
             center_y = a >> 16
             radius = b & 0xFF
             tile = index % 4
-            bank = (index // 4 + tile) % 4
+            beat_bank = index // 512 if b & 0x200 else index // 4
+            bank = (beat_bank + (0 if b & 0x100 else tile)) % 4
             x = rng.next()
             offset_x, offset_y = disc_offset(rng, radius)
             disc_x = clamp(center_x + offset_x, 0, BINS - 1)

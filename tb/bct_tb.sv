@@ -46,6 +46,7 @@ module bct_tb;
   localparam int R_WAIT_BEATS = 16;
   localparam int R_BOTH_RESET = 17;
   localparam int R_COMMIT = 18;
+  localparam int R_COMMIT_RELEASE = 19;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_REG = 2;
@@ -367,6 +368,7 @@ module bct_tb;
   logic previous_ack = 1'b0;
   logic [31:0] held_rdata = '0;
   bit rdata_held = 1'b0;
+  bit rdata_cleared = 1'b1;                              // no acknowledge since a register-port reset
   longint ack_eofs = 0;
 
   initial begin
@@ -378,6 +380,7 @@ module bct_tb;
           fail("reg_ack high while the register port is in reset");
         end
         rdata_held = 1'b0;
+        rdata_cleared = 1'b1;
       end else begin
         if (!previous_ack && reg_ack === 1'b1) begin
           if (!request_at_edge) begin
@@ -385,6 +388,7 @@ module bct_tb;
           end
           held_rdata = reg_rdata;
           rdata_held = 1'b1;
+          rdata_cleared = 1'b0;
         end else if (rdata_held && reg_rdata !== held_rdata) begin
           fail($sformatf("reg_rdata changed from %08h to %08h before the next acknowledge", held_rdata,
                          reg_rdata));
@@ -393,6 +397,10 @@ module bct_tb;
         if (previous_ack && reg_ack !== 1'b1 && request_at_edge) begin
           fail("reg_ack fell while reg_req was high");
         end
+      end
+      if (rdata_cleared && reg_rdata !== '0) begin
+        fail($sformatf("reg_rdata %08h after a register-port reset, before any acknowledge", reg_rdata));
+        rdata_cleared = 1'b0;
       end
       previous_ack = reg_ack === 1'b1;
     end
@@ -487,7 +495,7 @@ module bct_tb;
       end
       KIND_SPREAD: begin
         tile = index % 4;
-        bank = (index / 4 + tile) % 4;
+        bank = ((b[9] ? index / 512 : index / 4) + (b[8] ? 0 : tile)) % 4;
         x = draw();
         disc(int'(b[7:0]), offset_x, offset_y);
         disc_x = clamp(int'(a[15:0]) + offset_x, 0, 127);
@@ -831,6 +839,17 @@ module bct_tb;
     end
   endtask
 
+  // The delay runs from the clk_reg edge on which transfer raises reg_req.
+  task automatic release_after(input int hold, input int delay_ps);
+    fork
+      begin
+        @(negedge clk_reg);
+        #(delay_ps * 0.001);
+        hold_released = hold;
+      end
+    join_none
+  endtask
+
   localparam int COUNT_RESULTS = 0;
   localparam int COUNT_BEATS = 1;
   localparam int COUNT_HOLD = 2;
@@ -1024,6 +1043,13 @@ module bct_tb;
           transfer(1'b1, image[at + 1][7:0], image[at + 2], value);
           commit_window(int'(image[at + 3]), low, int'(ack_eofs));
           at += 4;
+        end
+        R_COMMIT_RELEASE: begin
+          low = results;
+          release_after(argument, int'(image[at + 4]));
+          transfer(1'b1, image[at + 1][7:0], image[at + 2], value);
+          commit_window(int'(image[at + 3]), low, int'(ack_eofs));
+          at += 5;
         end
         R_WAIT_HOLD: begin
           wait_counter("the stream to reach its hold", 4 * WAIT_CYCLES, COUNT_HOLD, argument);

@@ -46,6 +46,7 @@ R_WAIT_REG = 15
 R_WAIT_BEATS = 16
 R_BOTH_RESET = 17
 R_COMMIT = 18
+R_COMMIT_RELEASE = 19
 
 RESET_CORE = 1
 RESET_REG = 2
@@ -228,14 +229,28 @@ class Epoch:
             self.event_words.append(EV_END)
             self.ended = True
 
-    def commit(self, data=0, address=model.REG_COMMIT):
+    def commit(self, data=0, address=model.REG_COMMIT, config_frames=None, shift_frames=None, drops=(False, True),
+               release=None):
+        """A commit with the stream held. A directed case whose timing fixes the
+        outcome names the frames that take the set and the shift, and whether
+        the waiting loop update is dropped. With release, the hold ends that many
+        picoseconds after the commit request is raised."""
         assert self.hold_frames is not None, "a commit needs the stream held"
         low = self.results_known
         high = self.hold_frames
         shift = self.staging_shift if self.shift_written else None
-        commit = Commit(self.staging, shift, tuple(range(low, high + 1)),
-                        tuple(range(low, high + 2)) if shift is not None else (None,))
-        self.register_words += [R_COMMIT, address, data, len(self.commits)]
+        if config_frames is None:
+            config_frames = tuple(range(low, high + 1))
+        if shift is None:
+            shift_frames = (None,)
+        elif shift_frames is None:
+            shift_frames = tuple(range(low, high + 2))
+        commit = Commit(self.staging, shift, tuple(config_frames), tuple(shift_frames), tuple(drops))
+        if release is None:
+            self.register_words += [R_COMMIT, address, data, len(self.commits)]
+        else:
+            self.register_words += [R_COMMIT_RELEASE | (self.holds << 8), address, data, len(self.commits), release]
+            self.hold_frames = None
         self.commits.append(commit)
         self.shift_written = False
         self.active = self.staging
@@ -451,9 +466,12 @@ def workload():
     epoch.commit()
     epoch.release(epoch.holds)
     epoch.flush()
-    for frame in range(3):
+    # The last two put every beat's events into one bank of each tile, and
+    # the last one keeps each bank for 128 beats.
+    for frame in range(4):
+        bank_mode = (0, 0, 0x100, 0x300)[frame]
         epoch.frame(model.KIND_SPREAD, 0x300 + frame, 4 * 4096, a=(60 + 3 * frame) | ((66 - frame) << 16),
-                    b=10 + frame, full_rate=True)
+                    b=(10 + frame) | bank_mode, full_rate=True)
     epoch.quiet()
     epoch.check_counters()
     epoch.release(epoch.holds)
@@ -627,7 +645,7 @@ def configuration():
 
 
 def tracking():
-    image = Image("loop", "de-scan loop, blanked frames, drops, edges and clamping")
+    image = Image("loop", "de-scan loop, blanked frames, drops, edges, clamping and committed shifts")
     epoch = image.epoch()
     rng = XorShift32(0x5EED0004)
     config = Config(step=2, ref_x=64, ref_y=64, loop=True)
@@ -722,7 +740,8 @@ def tracking():
     epoch.quiet()
     epoch.check_counters()
     epoch.release(epoch.holds)
-    epoch.end()
+    epoch.end_by([R_CORE_RESET, 4, 123])
+    shift_commits(image)
     return image
 
 
@@ -893,6 +912,19 @@ def core_resets():
         epoch.transfer_reset(RESET_CORE, REQUEST_HOLD, False, model.REG_WEIGHT47, 0, delay, 4, 0,
                              (0x01020304, Config().weight_word(1)))
 
+    # resets swept over the passes, the zone sums and the fit's tail. Every
+    # epoch sends the same two frames, so the second one's passes end
+    # 3,987 + 512 p cycles after its last beat is taken, its last zone sum
+    # reaches the fit at 7,070 and its center leaves the fit at 7,102. The
+    # first frame checks what the previous reset left behind.
+    for delay in (3990, 6540, 7056, 7064, 7070, 7078, 7086, 7100):
+        epoch = image.epoch()
+        epoch.random_frame(0xB00, 150, beam_for(Config(), 3, -2), radius=14)
+        epoch.random_frame(0xB01, 150, beam_for(Config(), -5, 4), radius=14)
+        epoch.wait_beats(0)
+        epoch.wait_core(delay)
+        epoch.end_by([R_CORE_RESET, 4, 211])
+
     # long reset with a request raised inside it
     epoch = image.epoch()
     epoch.random_frame(0x905, 700, beam_for(Config(), 2, 2), radius=16)
@@ -980,6 +1012,72 @@ def register_resets():
     epoch.release(epoch.holds)
     epoch.end()
     return image
+
+
+def shift_commits(image):
+    epoch = image.epoch()
+    config = Config(step=2, ref_x=64, ref_y=64, loop=True)
+    epoch.stage(config)
+    epoch.write(model.REG_SHIFT, model.shift_word((60, -50)))
+    epoch.quiet()
+    epoch.commit(config_frames=(0,), shift_frames=(0,), drops=(False,))
+    epoch.release(epoch.holds)
+    beam = (330, 200)
+    seed = 0xC00
+
+    def frame(beats=250, part=False):
+        nonlocal seed
+        epoch.random_frame(seed, beats, beam, radius=16, background=10, part=part)
+        seed += 1
+
+    for _ in range(3):
+        frame()
+
+    # The update of the last frame waits for the next frame, which is not sent.
+    epoch.hold()
+    epoch.wait_results(epoch.frames_ended)
+    epoch.write(model.REG_SHIFT, model.shift_word((84, -48)))
+    first = epoch.frames_ended
+    epoch.commit(config_frames=(first,), shift_frames=(first,), drops=(True,))
+    epoch.read_value(model.REG_SHIFT_NOW, model.shift_word((84, -48)))
+    epoch.release(epoch.holds)
+    for _ in range(3):
+        frame()
+
+    # The commit comes after the next frame has started and before the
+    # result of the frame whose update it drops.
+    frame(part=True)
+    hold = epoch.hold()
+    epoch.wait_results(epoch.frames_ended - 1)
+    epoch.wait_core(60)
+    epoch.write(model.REG_SHIFT, model.shift_word((62, -68)))
+    first = epoch.frames_ended + 1
+    epoch.commit(config_frames=(first - 1,), shift_frames=(first,), drops=(False,))
+    epoch.release(hold)
+    frame(100)
+    for _ in range(3):
+        frame()
+
+    # The next frame's first beat is offered around the cycle in which the
+    # commit lands, while the previous frame's update is still to come. The
+    # request reaches the core side 15 ns after reg_req rises, and a release
+    # half a core cycle after that keeps the beat on a fixed core edge
+    # relative to the commit. The frame starts from two cycles before the
+    # commit to two cycles after it.
+    for index, step in enumerate(range(-1, 4)):
+        delay = 15365 + 740 * step
+        hold = epoch.hold()
+        epoch.wait_results(epoch.frames_ended - 1)
+        offset = ((12, -10), (-12, 10), (12, 10), (-12, -10))[index % 4]
+        epoch.write(model.REG_SHIFT, model.shift_word((72 + offset[0], -58 + offset[1])))
+        first = epoch.frames_ended
+        epoch.commit(config_frames=(first,), shift_frames=(first, first + 1), drops=(False,), release=delay)
+        frame()
+        frame()
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end()
 
 
 RUNS = {
