@@ -210,11 +210,18 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-bench ci-stages ci-early
-ci: ci-bench
+.PHONY: ci ci-cases ci-bench ci-stages ci-early
+ci: ci-cases ci-bench
 	$(MAKE) levels
 	$(MAKE) ci-stages ci-early
 	$(MAKE) equiv
+	$(MAKE) checks
+
+# The committed cases must be what the generator writes from the reference model.
+ci-cases:
+	rm -rf $(BUILD)/cases
+	python3 tests/gen_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r $(BUILD)/cases tests/cases
 
 ci-bench:
 	$(SIGNOFF) run signoff/bct.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct.ci
