@@ -7,6 +7,7 @@ SHELL := /bin/bash
 BUILD := build
 
 # KIT
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT RVT SLVT
@@ -14,6 +15,10 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The SRAM has no layout in the kit and stays an empty cell, a black box to the checks.
+GDS_ALLOW_EMPTY := fakeregfile_.*
 cell_libs = $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -39,14 +44,18 @@ corner_libs = $(call cell_libs,$(LIB_CORNER_$(1))) $(SRAM_LIB)
 bct_tile_FLOW := flow/tile
 bct_tile_SOURCES ?= $(RTL_SOURCES)
 bct_tile_SDC ?= constraints/bct_tile_func.sdc
+bct_tile_SHIFT_SDC ?= constraints/bct_tile_shift.sdc
 bct_tile_MACRO_LEFS := $(SRAM_LEF)
 bct_tile_LIBS := $(SLOW_LIBS)
+bct_tile_FAST_LIBS := $(call corner_libs,fast)
 
 bct_fit_FLOW := flow/fit
 bct_fit_SOURCES ?= $(RTL_SOURCES)
 bct_fit_SDC ?= constraints/bct_fit_func.sdc
+bct_fit_SHIFT_SDC ?= constraints/bct_fit_shift.sdc
 bct_fit_MACRO_LEFS :=
 bct_fit_LIBS := $(SLOW_LIBS)
+bct_fit_FAST_LIBS := $(call corner_libs,fast)
 
 # The top reads the partitions as blocks, by the abstract and the slow view of each placed partition,
 # so their RTL stays out of its synthesis.
@@ -57,15 +66,19 @@ partition_lib = $(BUILD)/$(1)/views/$(1)_$(2).lib
 bct_FLOW := flow/top
 bct_SOURCES ?= $(filter-out rtl/bct_tile.sv rtl/bct_fit.sv,$(RTL_SOURCES))
 bct_SDC ?= constraints/bct_func.sdc
+bct_SHIFT_SDC ?= constraints/bct_shift.sdc
 bct_MACRO_LEFS := $(foreach partition,$(PARTITIONS),$(call partition_lef,$(partition)))
 bct_LIBS := $(SLOW_LIBS) $(foreach partition,$(PARTITIONS),$(call partition_lib,$(partition),slow))
 bct_VIEWS := $(bct_MACRO_LEFS) $(filter $(BUILD)/%,$(bct_LIBS))
+bct_FAST_LIBS := $(call corner_libs,fast) $(foreach partition,$(PARTITIONS),$(call partition_lib,$(partition),fast))
+bct_FAST_VIEWS := $(filter $(BUILD)/%,$(bct_FAST_LIBS))
+bct_BLOCK_GDS := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/6_final.gds)
 
 LEVELS := bct_tile bct_fit bct
 
 PICTURE_RESOLUTION := 0.1
 
-.PHONY: all levels views synth floorplan place picture check $(LEVELS) FORCE
+.PHONY: all levels routed views synth floorplan place picture check $(LEVELS) FORCE
 all: levels
 
 # Every level in order: the partitions, their views, then the top.
@@ -74,6 +87,13 @@ levels:
 	$(MAKE) bct_fit
 	$(MAKE) views
 	$(MAKE) bct
+
+# Every level to its final layout and GDS. The top is built again on views of the routed partitions.
+routed:
+	$(MAKE) bct_tile-gds bct_tile-routed-picture
+	$(MAKE) bct_fit-gds bct_fit-routed-picture
+	$(MAKE) views VIEW_STAGE=final/6_final
+	$(MAKE) bct-gds bct-routed-picture VIEW_STAGE=final/6_final
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its scripts and settings, which is rewritten only when their
@@ -91,8 +111,8 @@ $(1)_NETLIST := $$($(1)_DIR)/synth/$(1).v
 $(1)_PLACED := $$($(1)_DIR)/place/3_4_detail.def
 
 $(1)_ENV = LEVEL_DIR=$$($(1)_DIR) LEVEL_FLOW=$$($(1)_FLOW) NETLIST=$$($(1)_NETLIST) \
-  SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-  MACRO_LEFS="$$($(1)_MACRO_LEFS)" SLOW_LIBS="$$($(1)_LIBS)" DONT_USE="$(DONT_USE)"
+  SDC=$$($(1)_SDC) SHIFT_SDC=$$($(1)_SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" SLOW_LIBS="$$($(1)_LIBS)" FAST_LIBS="$$($(1)_FAST_LIBS)" DONT_USE="$(DONT_USE)"
 
 $(1)_LIBRARY := flow/lib/design.tcl flow/lib/outline.tcl flow/lib/pins.tcl flow/lib/reports.tcl flow/lib/scan.tcl \
   flow/lib/clock.tcl $$($(1)_FLOW)/setup.tcl
@@ -140,12 +160,43 @@ $$($(1)_DIR)/place/3_4_detail.odb: $$($(1)_DIR)/place/3_3_repair.odb $$($(1)_DIR
 $$($(1)_PLACED): $$($(1)_DIR)/place/3_4_detail.odb
 
 # CLOCK TREE
-ifneq ($$(wildcard $$($(1)_FLOW)/clock.tcl),)
-$$($(1)_DIR)/stamps/cts.stamp: STAMP_FILES = $$($(1)_LIBRARY) $$($(1)_FLOW)/clock.tcl
-$$($(1)_DIR)/cts/4_cts.odb: $$($(1)_DIR)/place/3_4_detail.odb $$($(1)_DIR)/stamps/cts.stamp
+# Both corners and both modes are timed from here on, the top with the fast views of its partitions too.
+$(1)_CORNER_LIBRARY = $$($(1)_LIBRARY) flow/lib/repair.tcl $$($(1)_SDC) $$($(1)_SHIFT_SDC)
+
+$$($(1)_DIR)/stamps/cts.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) $$($(1)_FLOW)/clock.tcl
+$$($(1)_DIR)/cts/4_1_tree.odb: $$($(1)_DIR)/place/3_4_detail.odb $$($(1)_DIR)/stamps/cts.stamp $$($(1)_FAST_VIEWS)
 	mkdir -p $$(@D)
-	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/clock.tcl 2>&1 | tee $$(@D)/4_cts.log
-endif
+	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/clock.tcl 2>&1 | tee $$(@D)/4_1_tree.log
+
+$$($(1)_DIR)/stamps/cts_repair.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/cts_repair.tcl
+$$($(1)_DIR)/cts/4_2_repair.odb: $$($(1)_DIR)/cts/4_1_tree.odb $$($(1)_DIR)/stamps/cts_repair.stamp
+	$$($(1)_ENV) $(PNR_RUN) flow/cts_repair.tcl 2>&1 | tee $$(@D)/4_2_repair.log
+
+# ROUTING
+# Global routing stops with an error while any overflow is left, so its database is free of overflow.
+$$($(1)_DIR)/stamps/route_global.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/lib/route.tcl flow/route_global.tcl
+$$($(1)_DIR)/route/5_1_global.odb: $$($(1)_DIR)/cts/4_2_repair.odb $$($(1)_DIR)/stamps/route_global.stamp
+	mkdir -p $$(@D)
+	$$($(1)_ENV) $(PNR_RUN) flow/route_global.tcl 2>&1 | tee $$(@D)/5_1_global.log
+
+$$($(1)_DIR)/stamps/route_detail.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/route_detail.tcl
+$$($(1)_DIR)/route/5_2_detail.odb: $$($(1)_DIR)/route/5_1_global.odb $$($(1)_DIR)/stamps/route_detail.stamp
+	$$($(1)_ENV) $(PNR_RUN) flow/route_detail.tcl 2>&1 | tee $$(@D)/5_2_detail.log
+
+# FILL, FINAL DATABASE, NETLIST AND PARASITICS
+$$($(1)_DIR)/stamps/finish.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/finish.tcl
+$$($(1)_DIR)/final/6_final.odb: $$($(1)_DIR)/route/5_2_detail.odb $$($(1)_DIR)/stamps/finish.stamp
+	mkdir -p $$(@D)
+	$$($(1)_ENV) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $$(@D)/6_final.log
+
+$$($(1)_DIR)/final/6_final.def $$($(1)_DIR)/final/6_final.v: $$($(1)_DIR)/final/6_final.odb
+
+# GDS
+# The DEF is merged with the cells' layouts, and at the top with the partitions' own GDS.
+$$($(1)_DIR)/final/6_final.gds: $$($(1)_DIR)/final/6_final.def scripts/merge_gds.py $$($(1)_BLOCK_GDS)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $$< --top $(1) --lyt $(LAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) --gds $$($(1)_BLOCK_GDS) $(CELL_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ 2>&1 | tee $$(@D)/6_final.gds.log
 
 # PICTURE
 $$($(1)_DIR)/pictures/placed.png: $$($(1)_PLACED) flow/picture.tcl
@@ -154,6 +205,12 @@ $$($(1)_DIR)/pictures/placed.png: $$($(1)_PLACED) flow/picture.tcl
 	MACRO_LEFS="$$($(1)_MACRO_LEFS)" DEF=$$< PICTURE=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $$(@D)/placed.log
 
+$$($(1)_DIR)/pictures/routed.png: $$($(1)_DIR)/final/6_final.def flow/picture.tcl
+	mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" DEF=$$< PICTURE=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_ROUTES=1 \
+	openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $$(@D)/routed.log
+
 # CHECKS
 $$($(1)_DIR)/reports/floorplan_check.txt: $$($(1)_PLACED) scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level $(1) --def $$< --floorplan-def $$($(1)_DIR)/floorplan/2_floorplan.def \
@@ -161,11 +218,16 @@ $$($(1)_DIR)/reports/floorplan_check.txt: $$($(1)_PLACED) scripts/check_floorpla
 	  --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) | tee $$@.new
 	mv $$@.new $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-picture $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-picture \
+  $(1)-routed-picture $(1)-check
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_DIR)/floorplan/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/place/3_4_detail.odb
-$(1)-cts: $$($(1)_DIR)/cts/4_cts.odb
+$(1)-cts: $$($(1)_DIR)/cts/4_2_repair.odb
+$(1)-route: $$($(1)_DIR)/route/5_2_detail.odb
+$(1)-final: $$($(1)_DIR)/final/6_final.odb
+$(1)-gds: $$($(1)_DIR)/final/6_final.gds
+$(1)-routed-picture: $$($(1)_DIR)/pictures/routed.png
 $(1)-picture: $$($(1)_DIR)/pictures/placed.png
 $(1)-check: $$($(1)_DIR)/reports/floorplan_check.txt
 $(1): $(1)-place $(1)-picture $(1)-check
@@ -181,18 +243,25 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS
 # One session a corner, because a session with several corners loaded writes the slow corner's
-# clock to output into every view. The abstract comes from its own session.
+# clock to output into every view. The abstract comes from its own session. The views are written
+# from the placed partitions for the levels' first pass, and from the final ones for the routed top.
+VIEW_STAGE ?= place/3_4_detail
+
 define view_rules
 $(1)_VIEW_DIR := $(BUILD)/$(1)/views
 $(1)_VIEW_ENV = LEVEL_DIR=$$($(1)_DIR) LEVEL_FLOW=$$($(1)_FLOW) SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" VIEW_DIR=$$($(1)_VIEW_DIR)
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" VIEW_DIR=$$($(1)_VIEW_DIR) \
+  VIEW_STAGE=$(VIEW_STAGE)
 
-$(call partition_lef,$(1)): $$($(1)_DIR)/place/3_4_detail.odb flow/views.tcl flow/lib/design.tcl
+$$($(1)_DIR)/stamps/views.stamp: STAMP_FILES = flow/views.tcl flow/lib/design.tcl $$($(1)_SDC)
+$$($(1)_DIR)/stamps/views.stamp: STAMP_SETTINGS = $(VIEW_STAGE)
+
+$(call partition_lef,$(1)): $$($(1)_DIR)/$(VIEW_STAGE).odb $$($(1)_DIR)/stamps/views.stamp
 	mkdir -p $$(@D)
 	$$($(1)_VIEW_ENV) VIEW=abstract VIEW_LIBS="$(SLOW_LIBS)" $(PNR_RUN) flow/views.tcl 2>&1 | tee $$(@D)/abstract.log
 
 $(foreach corner,$(VIEW_CORNERS),
-$(call partition_lib,$(1),$(corner)): $$($(1)_DIR)/place/3_4_detail.odb flow/views.tcl flow/lib/design.tcl $$($(1)_SDC)
+$(call partition_lib,$(1),$(corner)): $$($(1)_DIR)/$(VIEW_STAGE).odb $$($(1)_DIR)/stamps/views.stamp
 	mkdir -p $$(@D)
 	$$($(1)_VIEW_ENV) VIEW=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" $(PNR_RUN) flow/views.tcl 2>&1 | tee $$(@D)/$(corner).log
 )

@@ -7,8 +7,16 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# Cells, SRAMs and pins only: the power grid would hide the placement.
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Layers/* false} \
-  -display_option {Misc/Instances/* true} \
-  $::env(PICTURE)
+# Cells, SRAMs and pins only: the power grid would hide the placement. A routed level shows its
+# signal wires too, still without the supply nets.
+set options [list {Misc/Instances/* true}]
+if {[info exists ::env(PICTURE_ROUTES)]} {
+  lappend options {Nets/Power false} {Nets/Ground false}
+} else {
+  lappend options {Layers/* false}
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$arguments $::env(PICTURE)

@@ -10,7 +10,8 @@ foreach lef $::env(MACRO_LEFS) {
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(LEVEL_DIR)/place/3_4_detail.odb
+set stage $::env(LEVEL_DIR)/$::env(VIEW_STAGE)
+read_db $stage.odb
 file mkdir $::env(VIEW_DIR)
 
 # ABSTRACT
@@ -23,11 +24,18 @@ if {$::env(VIEW) eq "abstract"} {
 
 # TIMING VIEW
 # The partition's SDC leaves out its driving cells for a view, because the view would otherwise
-# count the clock port's driver into every arc.
+# count the clock port's driver into every arc. A routed partition is timed on its own tree and
+# extracted wires, so that the view carries its clock insertion delay.
 set ::timing_view 1
+set routed [file exists $stage.spef]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $stage.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design \
   $::env(VIEW_DIR)/${design}_$::env(VIEW).lib

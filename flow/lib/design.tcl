@@ -19,10 +19,44 @@ proc read_libraries {} {
 # extraction rules' values.
 proc read_timing {} {
   read_sdc $::env(SDC)
+  read_wire_values
+}
+
+proc read_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
+}
+
+# CORNERS AND MODES
+# The stages from the clock tree on time the slow and the fast corner in one session, so that every
+# repair sees setup and hold together. The SRAM's typical view serves both corners. The shift mode
+# gets scenes of its own, because its scan input paths are false in the functional mode.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  set_dont_use $::env(DONT_USE)
+}
+
+proc open_corner_stage {name} {
+  read_corner_libraries
+  read_db $::env(LEVEL_DIR)/$name.odb
+  read_sdc -mode func $::env(SDC)
+  read_wire_values
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  define_scene slow_shift -mode shift -liberty $::env(SLOW_LIBS)
+  define_scene fast_shift -mode shift -liberty $::env(FAST_LIBS)
+  set_scene slow
 }
 
 # STAGES

@@ -10,7 +10,7 @@ proc polygon_area {points} {
   return [expr {abs($twice) / 2.0 / [ord::microns_to_dbu 1.0] / [ord::microns_to_dbu 1.0]}]
 }
 
-# Stage figures, one file a stage under the level's reports folder.
+# Stage figures, one file a stage under the level's reports folder. Filler cells are not counted.
 proc report_stage {name {routability 0}} {
   set folder $::env(LEVEL_DIR)/reports
   file mkdir $folder
@@ -32,6 +32,9 @@ proc report_stage {name {routability 0}} {
   set macros {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -70,4 +73,28 @@ proc report_stage {name {routability 0}} {
     report_checks -to $macros -path_delay max -fields {slew cap fanout} >> $folder/$name.macros.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/$name.electrical.rpt
+}
+
+# Setup and hold in each scene, appended to a stage's figures, with the clock tree's spread.
+proc report_corners {name} {
+  set folder $::env(LEVEL_DIR)/reports
+  set report [open $folder/$name.txt a]
+  foreach scene_name {slow fast slow_shift fast_shift} {
+    set scene [sta::find_scene $scene_name]
+    foreach {check side} {setup max hold min} {
+      puts $report [format "%-24s %.1f" ${check}_wns_${scene_name}_ps \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+      puts $report [format "%-24s %.1f" ${check}_tns_${scene_name}_ps \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  close $report
+
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $folder/$name.hold.rpt
+  report_clock_skew > $folder/$name.clock.rpt
+  report_clock_skew -hold >> $folder/$name.clock.rpt
+  report_clock_latency >> $folder/$name.clock.rpt
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner >> $folder/$name.clock.rpt
+  }
 }

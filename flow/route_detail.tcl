@@ -1,0 +1,26 @@
+source flow/lib/design.tcl
+source flow/lib/reports.tcl
+source $::env(LEVEL_FLOW)/setup.tcl
+
+set ::clock_tree_built 1
+open_corner_stage route/5_1_global
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# DETAILED ROUTE
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+detailed_route -output_drc $reports/5_2_detail.drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Each round repairs, routes again and extracts, and a round that ends worse is taken back.
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -output_drc $reports/5_2_detail.drc.rpt]
+set markers [finish_route]
+
+save_stage route/5_2_detail
+report_stage 5_2_detail
+report_corners 5_2_detail
+set report [open $reports/5_2_detail.txt a]
+puts $report [format "%-22s %d" router_markers $markers]
+close $report

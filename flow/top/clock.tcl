@@ -1,0 +1,42 @@
+source flow/lib/design.tcl
+source flow/lib/scan.tcl
+source flow/lib/clock.tcl
+source $::env(LEVEL_FLOW)/setup.tcl
+
+open_corner_stage place/3_4_detail
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# TREE
+# The slew aim is the sign-off's limit on clock pins, held here at the slow corner.
+set root_buffer BUFx12_ASAP7_75t_L
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set max_skew 25
+set max_slew 60
+clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -sink_clustering_size 24 \
+  -max_skew $max_skew -max_slew $max_slew
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The tree leaves the partitions' registers some 70 ps ahead of the top's own at the fast corner,
+# which the hold repair of every path between them would pay for in buffers in the channels. Each
+# partition's clock pin gets buffers in front of it instead, until its registers, by the insertion
+# delay in its fast view, meet the mean of the top's registers on the same clock.
+set target [mean_register_arrival clk_core]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne $tile_master && $master ne $fit_master} {
+    continue
+  }
+  set view [lsearch -inline $::env(FAST_LIBS) */${master}_fast.lib]
+  lassign [delay_partition_clock $inst clk_core $view BUFx4_ASAP7_75t_L $target] count arrival
+  puts [format "clock: %s behind %d buffers, its registers %.1f ps from the top's" [$inst getName] $count \
+    [expr {$arrival - $target}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+save_stage cts/4_1_tree
+file mkdir $::env(LEVEL_DIR)/reports
+report_clock_skew > $::env(LEVEL_DIR)/reports/4_1_tree.skew.rpt
+report_clock_latency -include_internal_latency >> $::env(LEVEL_DIR)/reports/4_1_tree.skew.rpt
