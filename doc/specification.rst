@@ -160,10 +160,14 @@ Clocks and resets
 register port. Each level builds its own tree. The top balances the
 partitions' clock pins by the insertion delay in their timing views.
 
-The SRAM clock pins are placed on the register tree after it is built, about
-30 ps early at the fast corner, because the macros' 50 ps input hold would
-otherwise need buffers on each of the 146 input pins per macro in the
-accumulate channels.
+The SRAM clock pins are clocked about 30 ps ahead of the registers at the
+fast corner, because the macros' 50 ps input hold would otherwise need
+buffers on each of the 146 input pins per macro in the accumulate channels.
+The tree builder gives each SRAM clock pin a leaf buffer of its own, balanced
+to the registers, and the tile's clock script then moves each of those
+buffers up the tree and sizes it for the lead. In the first routed tile most
+SRAM clock pins lead the mean register by 10 to 30 ps at the fast corner, one
+macro lags by about 6 ps, and hold at the SRAM inputs is met.
 
 Clock gates (``ICGx1`` behind a wrapper, with ``scan_en`` on the test enable)
 sit on every lane, accumulate unit, shadow, fit stage and register group.

@@ -5,6 +5,8 @@ One row for each run that decided something. Figures are at the slow corner
 (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV and the setup
 uncertainty. Placement figures come from the flow's own timing with
 estimated wires and ideal clocks; hold is not judged before the clock tree.
+Routed figures come from the flow's timing with extracted parasitics, and
+the sign-off figures from ``signoff run --only slack,electrical,clocks``.
 Cells are placed cells without taps. Area is the core area.
 
 .. list-table::
@@ -75,6 +77,39 @@ Cells are placed cells without taps. Area is the core area.
      - 0.091
      - not routed
      - 9,709
+     - 94,414
+   * - `partition routing <route_partitions.rst>`_
+     - 232d586
+     - tile
+     - routed, GDS
+     - +0.2 (sign-off +2.2)
+     - 0
+     - +4.4 at FF (sign-off +2.4)
+     - 0
+     - 0
+     - 58,339
+     - 16,829
+   * - `partition routing <route_partitions.rst>`_
+     - 232d586
+     - fit
+     - routed, GDS
+     - +5.7 (sign-off +10.8)
+     - 0
+     - +8.0 at FF (sign-off +5.1)
+     - 0
+     - 0
+     - 7,141
+     - 1,911
+   * - `partition routing <route_partitions.rst>`_
+     - 232d586
+     - top
+     - global routing
+     - 
+     - 
+     - -46 at FF before repair
+     - 4 to 80 edges
+     - 7,219 in a forced trial
+     - 10,702 before hold repair
      - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`_,

@@ -3,7 +3,8 @@ design = "designs/bct_fit.json"
 
 [files]
 synth = "build/bct_fit/synth/bct_fit.v"
-def = "build/bct_fit/place/3_4_detail.def"
+def = "build/bct_fit/final/6_final.def"
+gds = "build/bct_fit/final/6_final.gds"
 
 [[mode]]
 name = "func"

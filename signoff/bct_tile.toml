@@ -3,7 +3,8 @@ design = "designs/bct_tile.json"
 
 [files]
 synth = "build/bct_tile/synth/bct_tile.v"
-def = "build/bct_tile/place/3_4_detail.def"
+def = "build/bct_tile/final/6_final.def"
+gds = "build/bct_tile/final/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
