@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 OVERFLOW_LIMIT = 0.10                    # the placer's final density overflow
+SLVT_LIMIT = 32.0                        # percent of cells at each level
 
 
 def read_report(path):
@@ -73,13 +74,18 @@ def main():
             if overflow > OVERFLOW_LIMIT:
                 failures.append(f"{key} {overflow} over {OVERFLOW_LIMIT}")
 
+    # THRESHOLD VOLTAGES
+    slvt = number(figures, "slvt_pct", args.report)
+    if slvt > SLVT_LIMIT:
+        failures.append(f"SLVT share {slvt}% over {SLVT_LIMIT}%")
+
     for note in notes:
         print(f"NOTE {args.level}: {note}")
     for failure in failures:
         print(f"FAIL {args.level}: {failure}")
     if failures:
         sys.exit(1)
-    print(f"PASS {args.level}: {figures.get('stage', args.report)} WNS {wns} ps")
+    print(f"PASS {args.level}: {figures.get('stage', args.report)} WNS {wns} ps, SLVT {slvt}%")
 
 
 if __name__ == "__main__":
