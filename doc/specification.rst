@@ -248,6 +248,36 @@ pin edge. The accumulate channels are kept below 60% density for the ECO.
 Fit. Zone-sum inputs on the edge that faces the tiles, ``ctr_*`` toward the
 result registers.
 
+Sizes
+~~~~~
+
+The outlines are derived from the first synthesis at ``LANES`` = 8, with every
+flop counted at the area of its scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Derivation
+     - Core
+   * - tile
+     - (8,174 um2 of logic + 2,247 um2 of SRAM) / 0.62 = 16,809 um2. The
+       width is set by the SRAM band: 4 x (2 x 8.36 + 18) um of pairs and
+       3 x 5 um of plain channels, rounded to sites
+     - 153.9 x 109.35 um
+   * - fit
+     - 1,295 um2 of logic / 0.68 = 1,904 um2, square
+     - 43.69 x 43.74 um
+   * - top
+     - width of three tiles and four 9.9 um channels, height half the width,
+       rounded to rows; the north-east quarter is cut out at
+       (250.67, 125.55) um
+     - 501.3 x 251.1 um, L-shaped
+
+The partitions take 69,227 um2 of the top's 94,414 um2. The top's own logic
+needs about 1,500 um2 of cells in the region east of the fit and in the
+channels.
+
 Power
 -----
 
