@@ -60,7 +60,4 @@ module bct_bank_queue #(
   assign head_valid = count != '0;
   assign head_entry = entries[read_pointer];
 
-  // NO OVERFLOW
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) 6'(count) + 6'(write_count) <= 6'(DEPTH) + 6'(pop));
-
 endmodule

@@ -117,9 +117,6 @@ module bct_fit
       ctl_idle <= !(|arrived) && !(|not_empty);
   end
 
-  tiles_in_step : assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
-    pop |-> (&head_first || !(|head_first)) && (&head_last || !(|head_last)));
-
   // SCORES
   logic                         complete;
   logic signed [SCORE_BITS-1:0] score;

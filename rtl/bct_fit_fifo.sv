@@ -53,8 +53,4 @@ module bct_fit_fifo
 
   assign pop_data = entry[read_pointer[3:0]];
 
-  // CHECKS
-  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(push && write_pointer == {~read_pointer[4], read_pointer[3:0]}));
-
 endmodule

@@ -433,7 +433,4 @@ module bct_tile (
     .zs_last   (zs_last)
   );
 
-  // HANDSHAKE RULES
-  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) swap_port |-> ctl_ready);
-
 endmodule

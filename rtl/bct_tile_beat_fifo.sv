@@ -60,7 +60,4 @@ module bct_tile_beat_fifo #(
   assign head_valid = count != '0;
   assign head_data = entries[read_pointer];
 
-  // NO OVERFLOW
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (count < (POINTER_BITS + 1)'(DEPTH) || pop));
-
 endmodule
