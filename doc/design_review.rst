@@ -41,8 +41,9 @@ First review
      - Each tile clears all eight SRAMs after ``rst_n`` (128 cycles) and
        holds ``ev_ready`` low until then.
      - ``test=reset_core``: reset in mid-frame, then known frames against
-       the model. Four-state reset run: not built yet.
-     - passes; four-state run open
+       the model. ``make checks``: four-state reset run from X at every
+       level, RTL and placed netlist
+     - both pass
    * - 3
      - high
      - The base tile leaves the multiplicity unread, synthesis drops it, and
@@ -93,15 +94,15 @@ First review
      - ``ev_ready`` and ``res_valid`` come from flops, and the hold is
        behind the input buffer.
      - Top placement, timing in ``func`` at the slow corner (port paths)
-     - see the top's placement record
+     - met at placement (top WNS +18.7 ps); routed top open
    * - 8
      - medium
      - 550 ps of logic per stage leaves no room for a scan flop's clock to
        output and setup with derates, skew and clock OCV.
      - About 450 ps of nominal logic and wire per stage.
      - Placed timing at SS with scan flops, clock gates, 5% OCV and
-       uncertainty at every level
-     - see the placement records
+       uncertainty at every level; routed timing of the partitions
+     - placed WNS +6.6, +31.8 and +18.7 ps; tile and fit routed and met
    * - 9
      - medium
      - If the swap waits for the fit tail, a frame's shift comes about 4,120
