@@ -111,3 +111,75 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 .PHONY: checks
 checks: $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck)
+
+# FLAT TIMING AND PORT SKEW
+# The routed partitions are read flat under the top, one corner a session as at sign-off. Until the
+# top is routed, FLAT_TOP_STAGE can name an earlier stage of it, whose wires are then estimated from
+# its placement.
+FLAT_TOP_STAGE ?= final/6_final
+FLAT_DIR := $(CHECKS_DIR)/bct/flat/$(notdir $(FLAT_TOP_STAGE))
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+FLAT_PARTITIONS := u_tile0:bct_tile u_tile1:bct_tile u_tile2:bct_tile u_tile3:bct_tile u_fit:bct_fit
+FLAT_MASTERS := $(sort $(foreach entry,$(FLAT_PARTITIONS),$(word 2,$(subst :, ,$(entry)))))
+
+# The margin between the levels' clock trees that the constraints note derives from the port budgets.
+PORT_SKEW_LIMIT := 89.1
+
+ifeq ($(FLAT_TOP_STAGE),final/6_final)
+FLAT_TOP_NETLIST := $(bct_DIR)/final/6_final.v
+FLAT_TOP_SPEF := $(bct_DIR)/final/6_final.spef
+$(FLAT_TOP_SPEF): $(bct_DIR)/final/6_final.odb
+else
+FLAT_TOP_NETLIST := $(FLAT_DIR)/bct.v
+FLAT_TOP_SPEF := $(FLAT_DIR)/bct.spef
+
+$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF): THREADS = $(CHECK_THREADS)
+$(FLAT_TOP_NETLIST): $(bct_DIR)/$(FLAT_TOP_STAGE).odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	$(bct_ENV) NETLIST_STAGE=$(FLAT_TOP_STAGE) NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(FLAT_TOP_SPEF): $(bct_DIR)/$(FLAT_TOP_STAGE).odb scripts/flat_timing.tcl
+	mkdir -p $(@D)
+	$(bct_ENV) FLAT_ESTIMATE_STAGE=$(FLAT_TOP_STAGE) FLAT_ESTIMATE_OUT=$@ $(PNR_RUN) scripts/flat_timing.tcl \
+	  > $(@D)/estimate.log 2>&1
+endif
+
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(foreach master,$(FLAT_MASTERS),$($(master)_DIR)/final/6_final.odb)
+FLAT_ENV = FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_NETLISTS="$(foreach master,$(FLAT_MASTERS),$($(master)_DIR)/final/6_final.v)" \
+  FLAT_PARTITION_SPEFS="$(foreach entry,$(FLAT_PARTITIONS),$(word 1,$(subst :, ,$(entry))) $($(word 2,$(subst :, ,$(entry)))_DIR)/final/6_final.spef)" \
+  FLAT_PARTITIONS="$(foreach entry,$(FLAT_PARTITIONS),$(word 1,$(subst :, ,$(entry))))"
+
+define flat_rules
+$(FLAT_DIR)/$(1)_$(2)/pass: THREADS = $(CHECK_THREADS)
+$(FLAT_DIR)/$(1)_$(2)/pass: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/bct_$(2).sdc
+	rm -f $$@ $(bct_DIR)/reports/flat_timing_$(1)_$(2).txt
+	mkdir -p $$(@D) $(bct_DIR)/reports
+	status=0; $(FLAT_ENV) FLAT_LIBS="$(call corner_libs,$(1))" FLAT_SDC=constraints/bct_$(2).sdc FLAT_CORNER=$(1) \
+	  FLAT_MODE=$(2) FLAT_DIR=$$(@D) FLAT_REPORT=$(bct_DIR)/reports/flat_timing_$(1)_$(2).txt \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 || status=$$$$?; \
+	cat $(bct_DIR)/reports/flat_timing_$(1)_$(2).txt || tail -n 20 $$(@D)/flat_timing.log; exit $$$$status
+	touch $$@
+endef
+
+# Skew is read in the functional mode only, because the clock arrivals do not depend on the mode.
+define skew_rules
+$(FLAT_DIR)/skew_$(1)/pass: THREADS = $(CHECK_THREADS)
+$(FLAT_DIR)/skew_$(1)/pass: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/port_skew.tcl constraints/bct_func.sdc
+	rm -f $$@ $(bct_DIR)/reports/port_skew_$(1).txt
+	mkdir -p $$(@D) $(bct_DIR)/reports
+	status=0; $(FLAT_ENV) FLAT_LIBS="$(call corner_libs,$(1))" FLAT_SDC=constraints/bct_func.sdc FLAT_CORNER=$(1) \
+	  FLAT_MODE=func FLAT_DIR=$$(@D) PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) PORT_SKEW_REPORT=$(bct_DIR)/reports/port_skew_$(1).txt \
+	  $(PNR_RUN) scripts/port_skew.tcl > $$(@D)/port_skew.log 2>&1 || status=$$$$?; \
+	cat $(bct_DIR)/reports/port_skew_$(1).txt || tail -n 20 $$(@D)/port_skew.log; exit $$$$status
+	touch $$@
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_rules,$(corner),$(mode)))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call skew_rules,$(corner))))
+
+.PHONY: flat-timing port-skew checks-routed
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(corner)_$(mode)/pass))
+port-skew: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/skew_$(corner)/pass)
+checks-routed: flat-timing port-skew
