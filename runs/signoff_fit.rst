@@ -44,5 +44,6 @@ deck so the sign-off traced the GDS's metal and vias to the cells' pins, and
 9,464 DRC markers lie in 8 rules that stock blocks also break and are not
 judged.
 
-The fit's layout was rewritten by a rebuild during this run, with the same
-scripts and sizes; the figures were not compared with a second run.
+A rebuild rewrote the fit's final files during this run (same DEF size); we
+did not check which version each check read, and a second run at the final
+commit is still to be made.
