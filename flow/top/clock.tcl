@@ -7,6 +7,10 @@ open_corner_stage place/3_4_detail
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# Timing repair takes out buffers that gain nothing, the port buffers of the asynchronous resets
+# among them, which the sign-off asks for at every switching port. The setting stays with the design.
+set_opt_config -keep_port_buffers 1
+
 # TREE
 # The slew aim is the sign-off's limit on clock pins, held here at the slow corner.
 set root_buffer BUFx12_ASAP7_75t_L

@@ -11,8 +11,17 @@ set site asap7sc7p5t
 set channel 9.9                                ;# at most 10 between partitions, less what track snapping moves
 set macro_halo 1.0
 set aspect_ratio 0.5                           ;# height over width of the outline's bounding box
-set result_pattern u_result.*
-set result_reach 36.0                          ;# of the result region along each channel
+set result_reach 120.0                         ;# of the result region along the west edge
+set register_port_reach 40.0                   ;# of its region along the south edge and up the channel
+set pipe_reach 110.0                           ;# of a tile's channel registers from its west corner
+
+# OWN LOGIC
+# Registers and clock gates by instance name. The core's own control sits at the notch's inner
+# corner, the clk_reg side of the register port at the south edge and the result buffer at the west.
+set control_prefixes {u_ingress. u_sequencer. u_shift. u_reg_block. u_ctr_pipe. u_permit_pipe.
+  u_ready_pipe. u_idle_pipe. u_core_reset_sync. logic_rst_q partition_rst_q tile_rst_q fit_rst_q}
+set register_port_prefixes {u_reg_port. u_reg_reset_sync.}
+set result_prefixes {u_result.}
 
 # LAYERS
 set signal_layers M2-M7
@@ -52,3 +61,4 @@ set scan_not_last {*stage1*}                   ;# first stages of synchronizers
 
 # PLACEMENT
 set place_density 0.60
+set place_setup_repair 1                       ;# the buses between the own regions are long
