@@ -3,22 +3,25 @@ design = "designs/bct.json"
 
 [files]
 synth = "build/bct/synth/bct.v"
-def = "build/bct/place/3_4_detail.def"
+def = "build/bct/final/6_final.def"
+gds = "build/bct/final/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# Views of the placed partitions until they are routed.
+# Partition views written by the flow from each partition's last database.
 [[macro]]
 name = "bct_tile"
 lef = "build/bct_tile/views/bct_tile.lef"
 lib = { slow = "build/bct_tile/views/bct_tile_slow.lib", typical = "build/bct_tile/views/bct_tile_typical.lib", fast = "build/bct_tile/views/bct_tile_fast.lib" }
+gds = "build/bct_tile/final/6_final.gds"
 
 [[macro]]
 name = "bct_fit"
 lef = "build/bct_fit/views/bct_fit.lef"
 lib = { slow = "build/bct_fit/views/bct_fit_slow.lib", typical = "build/bct_fit/views/bct_fit_typical.lib", fast = "build/bct_fit/views/bct_fit_fast.lib" }
+gds = "build/bct_fit/final/6_final.gds"
 
 [[mode]]
 name = "func"
