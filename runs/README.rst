@@ -111,6 +111,19 @@ Cells are placed cells without taps. Area is the core area.
      - 7,219 in a forced trial
      - 10,702 before hold repair
      - 94,414
+   * - `top routing <route_top.rst>`_
+     - 570e044
+     - top
+     - routed, GDS
+     - +19.9 (sign-off +11.3)
+     - 0
+     - +10.0 at FF (sign-off +10.4)
+     - 0
+     - 0
+     - 14,615
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`_,
-`tile <bct_tile_placed.png>`_, `fit <bct_fit_placed.png>`_.
+`tile <bct_tile_placed.png>`_, `fit <bct_fit_placed.png>`_. Routed:
+`top <bct_routed.png>`_, `tile <bct_tile_routed.png>`_,
+`fit <bct_fit_routed.png>`_.
