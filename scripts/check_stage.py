@@ -45,11 +45,14 @@ def number(figures, key, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report", required=True, nargs="+")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    figures = read_report(args.report)
+    figures = {}
+    for report in args.report:
+        figures.update(read_report(report))
+    args.report = " ".join(args.report)
     pending = read_pending(args.pending)
     failures = []
     notes = []
@@ -61,6 +64,25 @@ def main():
             notes.append(f"WNS {wns} ps, listed in {args.pending}")
         else:
             failures.append(f"negative slack: WNS {wns} ps")
+
+    # EVERY MODE AND CORNER
+    for key in sorted(figures):
+        if re.fullmatch(r"(setup|hold)_wns_\w+_ps", key):
+            slack = number(figures, key, args.report)
+            if slack < 0:
+                if listed(pending, args.level, "slack"):
+                    notes.append(f"{key} {slack} ps, listed in {args.pending}")
+                else:
+                    failures.append(f"negative slack: {key} {slack} ps")
+
+    # ROUTER
+    if "router_markers" in figures:
+        markers = number(figures, "router_markers", args.report)
+        if markers > 0:
+            if listed(pending, args.level, "routing"):
+                notes.append(f"{markers:.0f} router markers, listed in {args.pending}")
+            else:
+                failures.append(f"{markers:.0f} router markers")
 
     # ROUTABILITY
     if "routes_clean" in figures and figures["routes_clean"] != "1":
