@@ -46,6 +46,48 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.acknowledge_q", "u_reg_port.request_q"]
+reason = "four-phase request and acknowledge of the register port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "outside reset of the core, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
+reason = "outside reset of the register port, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_reset_sync.stage2"]
+reason = "the register port's reset state, passed to the core through a two-stage synchronizer so that no access is done while that side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write_q", "u_reg_port.request_address_q", "u_reg_port.request_wdata_q"]
+to = ["u_reg_block.capture_write_q", "u_reg_block.capture_address_q", "u_reg_block.capture_wdata_q"]
+reason = "held by the requester side while the request is high, captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.read_data_q"]
+to = ["u_reg_port.reg_rdata_q"]
+reason = "held by the core until the next access, captured when the synchronized acknowledge rises"
+
+# Bits 31 to 21 of every event slot are reserved, and the interface specification says they
+# are ignored.
+[[allow]]
+what = "unread_input"
+names = ["ev_data[21]", "ev_data[22]", "ev_data[23]", "ev_data[24]", "ev_data[25]", "ev_data[26]", "ev_data[27]", "ev_data[28]", "ev_data[29]", "ev_data[30]", "ev_data[31]", "ev_data[53]", "ev_data[54]", "ev_data[55]", "ev_data[56]", "ev_data[57]", "ev_data[58]", "ev_data[59]", "ev_data[60]", "ev_data[61]", "ev_data[62]", "ev_data[63]", "ev_data[85]", "ev_data[86]", "ev_data[87]", "ev_data[88]", "ev_data[89]", "ev_data[90]", "ev_data[91]", "ev_data[92]", "ev_data[93]", "ev_data[94]", "ev_data[95]", "ev_data[117]", "ev_data[118]", "ev_data[119]", "ev_data[120]", "ev_data[121]", "ev_data[122]", "ev_data[123]", "ev_data[124]", "ev_data[125]", "ev_data[126]", "ev_data[127]"]
+reason = "reserved bits of the event slots, ignored by the specification"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
