@@ -120,18 +120,35 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The M5 pitch divides the period of pairs and plain channels, so that every accumulate channel has
+# a strap pair just inside each end of its rows. The channel rows end at the macro halos, and with a
+# free pitch some of their M2 rails hung several microns from the nearest via. That pitch leaves the
+# west edge 4.6 um from its first pair, so one more pair stands at the edge.
+set m5_pitch [format %.3f [expr {($pair_width + $plain_channel) / $m5_straps_per_period}]]
+set m5_offset [format %.3f [expr {fmod($sram_width + $macro_halo + 0.24, $m5_pitch)}]]
+
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.300 -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The SRAMs' supply pins are M4 bars across the macro, reached from the M5 straps above.
+# SRAM GRID
+# The SRAMs draw most of the tile's current, and their supply pins are M4 bars across the macro that
+# join the grid only where M5 crosses them. The core straps gave each macro one or two pairs, which
+# left over 10 mV of drop, so each macro gets its own M5 pairs at a fine pitch, centred and clear of
+# the M5 obstruction along the pin edge, with vias down to every bar and up to the M6 straps.
+set sram_pairs [expr {int(($sram_width - 2 * $sram_strap_margin - 0.192) / $sram_strap_pitch) + 1}]
+set sram_offset [expr {($sram_width - ($sram_pairs - 1) * $sram_strap_pitch - 0.192) / 2}]
+
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset $sram_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # SCAN FLOPS

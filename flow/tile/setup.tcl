@@ -22,8 +22,10 @@ set top_signal_layer M6
 
 # POWER
 set power_pin_layer M6
-set m5_strap_pitch 5.4
+set m5_straps_per_period 8                     ;# per SRAM pair and plain channel
 set m6_strap_pitch 10.8
+set sram_strap_pitch 1.2                       ;# M5 pairs over each SRAM
+set sram_strap_margin 0.4                      ;# from the macro edges
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
