@@ -274,17 +274,19 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
 # CONTINUOUS INTEGRATION
-# The bench with its mutants, then every level through placement, each placed level held to its
-# stage figures and to the sign-off's early checks, then equivalence of the last netlists.
+# The bench with its mutants, then every level through routing, each level held to its placed
+# and routed figures and to the sign-off's early checks on its placed layout, then equivalence of
+# the final netlists, the scan and reset simulations, and flat timing across the hierarchy.
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-cases ci-bench ci-stages ci-early
 ci: ci-cases ci-bench
-	$(MAKE) levels
-	$(MAKE) ci-stages ci-early
-	$(MAKE) equiv
-	$(MAKE) checks
+	$(MAKE) routed
+	$(MAKE) check ci-stages ci-early
+	$(MAKE) equiv EQUIV_STAGE=final/6_final
+	$(MAKE) checks CHECK_STAGE=final/6_final
+	$(MAKE) checks-routed
 
 # The committed cases must be what the generator writes from the reference model.
 ci-cases:
@@ -299,6 +301,8 @@ ci-bench:
 
 ci-stages:
 	$(foreach level,$(LEVELS),python3 scripts/check_stage.py --level $(level) --report $(BUILD)/$(level)/reports/3_4_detail.txt &&) true
+	$(foreach level,$(LEVELS),python3 scripts/check_stage.py --level $(level) \
+	  --report $(BUILD)/$(level)/reports/5_2_detail.txt $(BUILD)/$(level)/reports/6_final.txt &&) true
 
 ci-early:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $($(level)_PLACED) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(level).early &&) true
