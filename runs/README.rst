@@ -122,6 +122,17 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 14,615
      - 94,414
+   * - `tile IR <ir_tile.rst>`_
+     - f71dea6
+     - tile
+     - routed, GDS
+     - +0.02 (sign-off +4.9)
+     - 0
+     - +6.2 at FF (sign-off +0.6)
+     - 0
+     - 0
+     - 58,100
+     - 16,829
 
 Pictures of the placed levels: `top <bct_placed.png>`_,
 `tile <bct_tile_placed.png>`_, `fit <bct_fit_placed.png>`_. Routed:
