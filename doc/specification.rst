@@ -285,8 +285,12 @@ The static drop is 2% per rail in all. The top takes 1.4% from its sources to
 the partitions' supply pins and each partition 0.6% from its pins to its
 cells, because the top's grid carries every partition's current and the drops
 add. Tiles have M1 and M2 rails with M5 and M6 straps (pins on M6), the fit
-M5 straps. The top has an M8 and M9 mesh fed from a bump array on M9, with M7
-straps down to the partitions. Each SRAM counts as 1.2 mW when active.
+M5 straps. An SRAM's supply pins are M4 bars across the macro, which join
+the grid only where an M5 strap crosses them, so each SRAM gets a macro grid
+of seven M5 pairs of its own, and the core's M5 pitch is one eighth of the
+period of an SRAM pair and its plain channel (4.965 um). The top has an M8
+and M9 mesh fed from a bump array on M9, with M7 straps down to the
+partitions. Each SRAM counts as 1.2 mW when active.
 
 Scan
 ----
