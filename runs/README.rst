@@ -133,6 +133,17 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 58,100
      - 16,829
+   * - `top IR <ir_top.rst>`_
+     - 9962736
+     - top
+     - routed, GDS
+     - sign-off +56.5
+     - 0
+     - sign-off +11.1 at FF
+     - 0
+     - 0
+     - 17,435
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`_,
 `tile <bct_tile_placed.png>`_, `fit <bct_fit_placed.png>`_. Routed:

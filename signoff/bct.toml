@@ -23,6 +23,12 @@ lef = "build/bct_fit/views/bct_fit.lef"
 lib = { slow = "build/bct_fit/views/bct_fit_slow.lib", typical = "build/bct_fit/views/bct_fit_typical.lib", fast = "build/bct_fit/views/bct_fit_fast.lib" }
 gds = "build/bct_fit/final/6_final.gds"
 
+# Each partition's current at the top, from its own whole sign-off run on the
+# workload (runs/signoff.csv), so that the top's grid carries it.
+[power]
+macro_mw.bct_tile = 87.3
+macro_mw.bct_fit = 0.87
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bct_func.sdc"]
