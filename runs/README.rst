@@ -144,6 +144,39 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 17,435
      - 94,414
+   * - `fit sign-off <signoff_fit.rst>`_
+     - c55f41b
+     - fit
+     - SIGNOFF PASS
+     - +10.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 6,229 synthesized
+     - 1,911
+   * - `tile sign-off <signoff_tile.rst>`_
+     - f71dea6
+     - tile
+     - SIGNOFF PASS
+     - +4.9
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 58,100
+     - 16,829
+   * - `top sign-off <signoff_top.rst>`_
+     - 4fc7cef
+     - top
+     - SIGNOFF FAIL (five checks)
+     - +11.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 14,615
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`_,
 `tile <bct_tile_placed.png>`_, `fit <bct_fit_placed.png>`_. Routed:
