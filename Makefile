@@ -307,5 +307,19 @@ ci-stages:
 ci-early:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $($(level)_PLACED) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(level).early &&) true
 
+# SIGN-OFF
+# Every level from its sources to GDS, the whole sign-off of the partitions and then the top, and the
+# project's own checks on the routed design. It runs outside CI, and every level is judged even
+# after one fails.
+.PHONY: signoff signoff-levels
+signoff:
+	$(MAKE) routed
+	$(MAKE) -k signoff-levels checks checks-routed CHECK_STAGE=final/6_final
+
+signoff-levels:
+	status=0; for level in bct_tile bct_fit bct; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; exit $$status
+
 include tools/equiv.mk
 include checks.mk
