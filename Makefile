@@ -314,7 +314,7 @@ ci-early:
 .PHONY: signoff signoff-levels
 signoff:
 	$(MAKE) routed
-	$(MAKE) -k signoff-levels checks checks-routed CHECK_STAGE=final/6_final
+	$(MAKE) -k signoff-levels check ci-stages checks checks-routed CHECK_STAGE=final/6_final
 
 signoff-levels:
 	status=0; for level in bct_tile bct_fit bct; do \
