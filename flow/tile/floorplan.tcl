@@ -151,6 +151,18 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
+# The SRAM straps run to the south edge, where the grid generator leaves M5 pins. The partition's
+# supply pins are its M6 straps alone, so the others are removed.
+foreach name {VDD VSS} {
+  foreach pin [[$block findBTerm $name] getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $power_pin_layer} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
 # SCAN FLOPS
 set replaced [scan_replace $scan_enable]
 puts "scan: $replaced flops replaced by their scan twins"
