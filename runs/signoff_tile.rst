@@ -50,5 +50,8 @@ the grid gained a macro grid over every SRAM (runs/ir_tile.rst).
 The hold margin of 0.6 ps at FF is thin. It sits on a configuration port
 path, whose value the tile takes only at a swap.
 
-The layout judged here was built in a separate build folder from the same
-committed scripts and copied into ``build/``.
+The layout judged here was built in a separate build folder from the
+scripts of commit f71dea6 and copied into ``build/``. Its supply ports also
+held M5 shapes where the SRAM straps reach the south edge, which the
+floorplan check then failed. Commit f164742 removes those shapes and keeps
+the M6 pins; the sign-off has not yet been run again on that layout.
