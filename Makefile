@@ -279,6 +279,9 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 # the final netlists, the scan and reset simulations, and flat timing across the hierarchy.
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
+# Placed timing rests on estimated wires and ideal clocks, so it is held to 5% of the period; the
+# routed figures are held to zero.
+PLACED_WNS_LIMIT_PS := -37
 
 .PHONY: ci ci-cases ci-bench ci-stages ci-early
 ci: ci-cases ci-bench
@@ -300,7 +303,8 @@ ci-bench:
 	$(SIGNOFF) run signoff/bct_fit.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_fit.ci
 
 ci-stages:
-	$(foreach level,$(LEVELS),python3 scripts/check_stage.py --level $(level) --report $(BUILD)/$(level)/reports/3_4_detail.txt &&) true
+	$(foreach level,$(LEVELS),python3 scripts/check_stage.py --level $(level) --wns-limit $(PLACED_WNS_LIMIT_PS) \
+	  --report $(BUILD)/$(level)/reports/3_4_detail.txt &&) true
 	$(foreach level,$(LEVELS),python3 scripts/check_stage.py --level $(level) \
 	  --report $(BUILD)/$(level)/reports/5_2_detail.txt $(BUILD)/$(level)/reports/6_final.txt &&) true
 

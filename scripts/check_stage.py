@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--report", required=True, nargs="+")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--wns-limit", type=float, default=0.0,
+                        help="least WNS in ps; placement is held to the 5% target, routing to 0")
     args = parser.parse_args()
 
     figures = {}
@@ -59,7 +61,7 @@ def main():
 
     # SLACK
     wns = number(figures, "wns_ps", args.report)
-    if wns < 0:
+    if wns < args.wns_limit:
         if listed(pending, args.level, "slack"):
             notes.append(f"WNS {wns} ps, listed in {args.pending}")
         else:
