@@ -284,12 +284,16 @@ SIGNOFF_CORES ?= 8
 PLACED_WNS_LIMIT_PS := -37
 
 .PHONY: ci ci-cases ci-bench ci-stages ci-early
+# After routing, every call names the routed views, because the views' stamp records their stage and
+# a call without it would write them again from placement and rebuild the top.
+ROUTED := VIEW_STAGE=final/6_final
+
 ci: ci-cases ci-bench
 	$(MAKE) routed
-	$(MAKE) check ci-stages ci-early
-	$(MAKE) equiv EQUIV_STAGE=final/6_final
-	$(MAKE) checks CHECK_STAGE=final/6_final
-	$(MAKE) checks-routed
+	$(MAKE) check ci-stages ci-early $(ROUTED)
+	$(MAKE) equiv EQUIV_STAGE=final/6_final $(ROUTED)
+	$(MAKE) checks CHECK_STAGE=final/6_final $(ROUTED)
+	$(MAKE) checks-routed $(ROUTED)
 
 # The committed cases must be what the generator writes from the reference model.
 ci-cases:
@@ -318,7 +322,7 @@ ci-early:
 .PHONY: signoff signoff-levels
 signoff:
 	$(MAKE) routed
-	$(MAKE) -k signoff-levels check ci-stages checks checks-routed CHECK_STAGE=final/6_final
+	$(MAKE) -k signoff-levels check ci-stages checks checks-routed CHECK_STAGE=final/6_final $(ROUTED)
 
 signoff-levels:
 	status=0; for level in bct_tile bct_fit bct; do \
