@@ -118,8 +118,8 @@ $(1)_LIBRARY := flow/lib/design.tcl flow/lib/outline.tcl flow/lib/pins.tcl flow/
   flow/lib/clock.tcl $$($(1)_FLOW)/setup.tcl
 
 # SYNTHESIS
-$$($(1)_DIR)/stamps/synth.stamp: STAMP_FILES = $$($(1)_SOURCES) $$($(1)_SDC) $(SYNTH_SCRIPT) $$($(1)_VIEWS)
-$$($(1)_DIR)/stamps/synth.stamp: STAMP_SETTINGS = $($(1)_LIBS) $(DONT_USE) $(THREADS)
+$$($(1)_DIR)/stamps/synth.stamp: private STAMP_FILES = $$($(1)_SOURCES) $$($(1)_SDC) $(SYNTH_SCRIPT) $$($(1)_VIEWS)
+$$($(1)_DIR)/stamps/synth.stamp: private STAMP_SETTINGS = $($(1)_LIBS) $(DONT_USE) $(THREADS)
 
 $$($(1)_DIR)/stamps/synth.stamp $$($(1)_DIR)/stamps/floorplan.stamp: $$($(1)_VIEWS)
 
@@ -130,29 +130,29 @@ $$($(1)_NETLIST): $$($(1)_DIR)/stamps/synth.stamp $$($(1)_VIEWS)
 	SYNTH_LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS)" $(SYNTH_RUN) 2>&1 | tee $$(@D)/synth.log
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
-$$($(1)_DIR)/stamps/floorplan.stamp: STAMP_FILES = $$($(1)_LIBRARY) $$($(1)_FLOW)/floorplan.tcl $$($(1)_SDC) $$($(1)_VIEWS)
+$$($(1)_DIR)/stamps/floorplan.stamp: private STAMP_FILES = $$($(1)_LIBRARY) $$($(1)_FLOW)/floorplan.tcl $$($(1)_SDC) $$($(1)_VIEWS)
 $$($(1)_DIR)/floorplan/2_floorplan.odb: $$($(1)_NETLIST) $$($(1)_DIR)/stamps/floorplan.stamp $$($(1)_VIEWS)
 	mkdir -p $$(@D)
 	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/floorplan.tcl 2>&1 | tee $$(@D)/2_floorplan.log
 
 # PLACEMENT
-$$($(1)_DIR)/stamps/place_scan.stamp: STAMP_FILES = $$($(1)_LIBRARY) flow/place_scan.tcl
+$$($(1)_DIR)/stamps/place_scan.stamp: private STAMP_FILES = $$($(1)_LIBRARY) flow/place_scan.tcl
 $$($(1)_DIR)/place/3_1_scan.odb: $$($(1)_DIR)/floorplan/2_floorplan.odb $$($(1)_DIR)/stamps/place_scan.stamp
 	mkdir -p $$(@D)
 	$$($(1)_ENV) $(PNR_RUN) flow/place_scan.tcl 2>&1 | tee $$(@D)/3_1_scan.log
 	$(PNR_LOG_FIGURES) $$(@D)/3_1_scan.log >> $$($(1)_DIR)/reports/3_1_scan.txt
 
-$$($(1)_DIR)/stamps/place_global.stamp: STAMP_FILES = $$($(1)_LIBRARY) flow/place_global.tcl
+$$($(1)_DIR)/stamps/place_global.stamp: private STAMP_FILES = $$($(1)_LIBRARY) flow/place_global.tcl
 $$($(1)_DIR)/place/3_2_global.odb: $$($(1)_DIR)/place/3_1_scan.odb $$($(1)_DIR)/stamps/place_global.stamp
 	$$($(1)_ENV) $(PNR_RUN) flow/place_global.tcl 2>&1 | tee $$(@D)/3_2_global.log
 	$(PNR_LOG_FIGURES) $$(@D)/3_2_global.log >> $$($(1)_DIR)/reports/3_2_global.txt
 
-$$($(1)_DIR)/stamps/place_repair.stamp: STAMP_FILES = $$($(1)_LIBRARY) flow/place_repair.tcl
+$$($(1)_DIR)/stamps/place_repair.stamp: private STAMP_FILES = $$($(1)_LIBRARY) flow/place_repair.tcl
 $$($(1)_DIR)/place/3_3_repair.odb: $$($(1)_DIR)/place/3_2_global.odb $$($(1)_DIR)/stamps/place_repair.stamp
 	$$($(1)_ENV) $(PNR_RUN) flow/place_repair.tcl 2>&1 | tee $$(@D)/3_3_repair.log
 	$(PNR_LOG_FIGURES) $$(@D)/3_3_repair.log >> $$($(1)_DIR)/reports/3_3_repair.txt
 
-$$($(1)_DIR)/stamps/place_detail.stamp: STAMP_FILES = $$($(1)_LIBRARY) flow/place_detail.tcl
+$$($(1)_DIR)/stamps/place_detail.stamp: private STAMP_FILES = $$($(1)_LIBRARY) flow/place_detail.tcl
 $$($(1)_DIR)/place/3_4_detail.odb: $$($(1)_DIR)/place/3_3_repair.odb $$($(1)_DIR)/stamps/place_detail.stamp
 	$$($(1)_ENV) $(PNR_RUN) flow/place_detail.tcl 2>&1 | tee $$(@D)/3_4_detail.log
 	$(PNR_LOG_FIGURES) $$(@D)/3_4_detail.log >> $$($(1)_DIR)/reports/3_4_detail.txt
@@ -163,28 +163,28 @@ $$($(1)_PLACED): $$($(1)_DIR)/place/3_4_detail.odb
 # Both corners and both modes are timed from here on, the top with the fast views of its partitions too.
 $(1)_CORNER_LIBRARY = $$($(1)_LIBRARY) flow/lib/repair.tcl $$($(1)_SDC) $$($(1)_SHIFT_SDC)
 
-$$($(1)_DIR)/stamps/cts.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) $$($(1)_FLOW)/clock.tcl
+$$($(1)_DIR)/stamps/cts.stamp: private STAMP_FILES = $$($(1)_CORNER_LIBRARY) $$($(1)_FLOW)/clock.tcl
 $$($(1)_DIR)/cts/4_1_tree.odb: $$($(1)_DIR)/place/3_4_detail.odb $$($(1)_DIR)/stamps/cts.stamp $$($(1)_FAST_VIEWS)
 	mkdir -p $$(@D)
 	$$($(1)_ENV) $(PNR_RUN) $$($(1)_FLOW)/clock.tcl 2>&1 | tee $$(@D)/4_1_tree.log
 
-$$($(1)_DIR)/stamps/cts_repair.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/cts_repair.tcl
+$$($(1)_DIR)/stamps/cts_repair.stamp: private STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/cts_repair.tcl
 $$($(1)_DIR)/cts/4_2_repair.odb: $$($(1)_DIR)/cts/4_1_tree.odb $$($(1)_DIR)/stamps/cts_repair.stamp
 	$$($(1)_ENV) $(PNR_RUN) flow/cts_repair.tcl 2>&1 | tee $$(@D)/4_2_repair.log
 
 # ROUTING
 # Global routing stops with an error while any overflow is left, so its database is free of overflow.
-$$($(1)_DIR)/stamps/route_global.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/lib/route.tcl flow/route_global.tcl
+$$($(1)_DIR)/stamps/route_global.stamp: private STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/lib/route.tcl flow/route_global.tcl
 $$($(1)_DIR)/route/5_1_global.odb: $$($(1)_DIR)/cts/4_2_repair.odb $$($(1)_DIR)/stamps/route_global.stamp
 	mkdir -p $$(@D)
 	$$($(1)_ENV) $(PNR_RUN) flow/route_global.tcl 2>&1 | tee $$(@D)/5_1_global.log
 
-$$($(1)_DIR)/stamps/route_detail.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/route_detail.tcl
+$$($(1)_DIR)/stamps/route_detail.stamp: private STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/route_detail.tcl
 $$($(1)_DIR)/route/5_2_detail.odb: $$($(1)_DIR)/route/5_1_global.odb $$($(1)_DIR)/stamps/route_detail.stamp
 	$$($(1)_ENV) $(PNR_RUN) flow/route_detail.tcl 2>&1 | tee $$(@D)/5_2_detail.log
 
 # FILL, FINAL DATABASE, NETLIST AND PARASITICS
-$$($(1)_DIR)/stamps/finish.stamp: STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/finish.tcl
+$$($(1)_DIR)/stamps/finish.stamp: private STAMP_FILES = $$($(1)_CORNER_LIBRARY) flow/finish.tcl
 $$($(1)_DIR)/final/6_final.odb: $$($(1)_DIR)/route/5_2_detail.odb $$($(1)_DIR)/stamps/finish.stamp
 	mkdir -p $$(@D)
 	$$($(1)_ENV) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $$(@D)/6_final.log
@@ -253,8 +253,8 @@ $(1)_VIEW_ENV = LEVEL_DIR=$$($(1)_DIR) LEVEL_FLOW=$$($(1)_FLOW) SDC=$$($(1)_SDC)
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" VIEW_DIR=$$($(1)_VIEW_DIR) \
   VIEW_STAGE=$(VIEW_STAGE)
 
-$$($(1)_DIR)/stamps/views.stamp: STAMP_FILES = flow/views.tcl flow/lib/design.tcl $$($(1)_SDC)
-$$($(1)_DIR)/stamps/views.stamp: STAMP_SETTINGS = $(VIEW_STAGE)
+$$($(1)_DIR)/stamps/views.stamp: private STAMP_FILES = flow/views.tcl flow/lib/design.tcl $$($(1)_SDC)
+$$($(1)_DIR)/stamps/views.stamp: private STAMP_SETTINGS = $(VIEW_STAGE)
 
 $(call partition_lef,$(1)): $$($(1)_DIR)/$(VIEW_STAGE).odb $$($(1)_DIR)/stamps/views.stamp
 	mkdir -p $$(@D)

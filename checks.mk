@@ -43,7 +43,7 @@ $(1)_CHECK_NETLIST ?= $(CHECKS_DIR)/$(1)/netlist/$(1).v
 $(1)_CHECK_CHAINS ?= $$($(1)_DIR)/place/scan_chains.txt
 
 # NETLIST
-$(CHECKS_DIR)/$(1)/netlist/$(1).v: THREADS = $(CHECK_THREADS)
+$(CHECKS_DIR)/$(1)/netlist/$(1).v: private THREADS = $(CHECK_THREADS)
 $(CHECKS_DIR)/$(1)/netlist/$(1).v: $$($(1)_DIR)/$(CHECK_STAGE).odb flow/write_netlist.tcl
 	mkdir -p $$(@D)
 	$$($(1)_ENV) NETLIST_STAGE=$(CHECK_STAGE) NETLIST_OUT=$$@ $(PNR_RUN) flow/write_netlist.tcl \
@@ -134,7 +134,7 @@ else
 FLAT_TOP_NETLIST := $(FLAT_DIR)/bct.v
 FLAT_TOP_SPEF := $(FLAT_DIR)/bct.spef
 
-$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF): THREADS = $(CHECK_THREADS)
+$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF): private THREADS = $(CHECK_THREADS)
 $(FLAT_TOP_NETLIST): $(bct_DIR)/$(FLAT_TOP_STAGE).odb flow/write_netlist.tcl
 	mkdir -p $(@D)
 	$(bct_ENV) NETLIST_STAGE=$(FLAT_TOP_STAGE) NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
@@ -152,7 +152,7 @@ FLAT_ENV = FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST)
   FLAT_PARTITIONS="$(foreach entry,$(FLAT_PARTITIONS),$(word 1,$(subst :, ,$(entry))))"
 
 define flat_rules
-$(FLAT_DIR)/$(1)_$(2)/pass: THREADS = $(CHECK_THREADS)
+$(FLAT_DIR)/$(1)_$(2)/pass: private THREADS = $(CHECK_THREADS)
 $(FLAT_DIR)/$(1)_$(2)/pass: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/bct_$(2).sdc
 	rm -f $$@ $(bct_DIR)/reports/flat_timing_$(1)_$(2).txt
 	mkdir -p $$(@D) $(bct_DIR)/reports
@@ -165,7 +165,7 @@ endef
 
 # Skew is read in the functional mode only, because the clock arrivals do not depend on the mode.
 define skew_rules
-$(FLAT_DIR)/skew_$(1)/pass: THREADS = $(CHECK_THREADS)
+$(FLAT_DIR)/skew_$(1)/pass: private THREADS = $(CHECK_THREADS)
 $(FLAT_DIR)/skew_$(1)/pass: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/port_skew.tcl constraints/bct_func.sdc
 	rm -f $$@ $(bct_DIR)/reports/port_skew_$(1).txt
 	mkdir -p $$(@D) $(bct_DIR)/reports
