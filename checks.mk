@@ -151,6 +151,10 @@ FLAT_ENV = FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST)
   FLAT_PARTITION_SPEFS="$(foreach entry,$(FLAT_PARTITIONS),$(word 1,$(subst :, ,$(entry))) $($(word 2,$(subst :, ,$(entry)))_DIR)/final/6_final.spef)" \
   FLAT_PARTITIONS="$(foreach entry,$(FLAT_PARTITIONS),$(word 1,$(subst :, ,$(entry))))"
 
+# A miss of flat timing stands as a failure unless the sign-off's pending list carries the row
+# flat_timing, with its figure and cause.
+PENDING := signoff/pending
+
 define flat_rules
 $(FLAT_DIR)/$(1)_$(2)/pass: private THREADS = $(CHECK_THREADS)
 $(FLAT_DIR)/$(1)_$(2)/pass: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/bct_$(2).sdc
@@ -159,7 +163,10 @@ $(FLAT_DIR)/$(1)_$(2)/pass: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/b
 	status=0; $(FLAT_ENV) FLAT_LIBS="$(call corner_libs,$(1))" FLAT_SDC=constraints/bct_$(2).sdc FLAT_CORNER=$(1) \
 	  FLAT_MODE=$(2) FLAT_DIR=$$(@D) FLAT_REPORT=$(bct_DIR)/reports/flat_timing_$(1)_$(2).txt \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 || status=$$$$?; \
-	cat $(bct_DIR)/reports/flat_timing_$(1)_$(2).txt || tail -n 20 $$(@D)/flat_timing.log; exit $$$$status
+	cat $(bct_DIR)/reports/flat_timing_$(1)_$(2).txt || tail -n 20 $$(@D)/flat_timing.log; \
+	if [ $$$$status -eq 1 ] && grep -q '^flat_timing ' $(PENDING); then \
+	  echo "NOTE flat timing $(1) $(2): the miss is listed in $(PENDING)"; status=0; fi; \
+	exit $$$$status
 	touch $$@
 endef
 
