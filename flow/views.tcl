@@ -12,16 +12,18 @@ foreach lib $::env(VIEW_LIBS) {
 }
 set stage $::env(LEVEL_DIR)/$::env(VIEW_STAGE)
 read_db $stage.odb
+set block [ord::get_db_block]
 file mkdir $::env(VIEW_DIR)
 
 # ABSTRACT
-# Every layer that the partition uses is closed over its whole area, so the top routes across it
-# only above its top signal layer. The closed layer also covers the signal pins, and the router then
-# reaches them only from above, through the obstruction of the next layer. Each signal pin therefore
-# gets a window through the obstruction of its own layer, from its inner end out past the edge. The
-# window keeps the wide-metal spacing on both sides, because the router takes the obstruction for
-# wide metal.
+# Every layer that the level uses is closed over its outline, so the chip routes across it only above
+# its top signal layer. The closed layer also covers the signal pins, and the router then reaches
+# them only from above, through the obstruction of the next layer. Each signal pin therefore gets a
+# window through the obstruction of its own layer, from its inner end out past the outline edge
+# that it sits on. The window keeps the wide-metal spacing on both sides, because the router takes
+# the obstruction for wide metal. Supply pins get no window, since the chip reaches them from above.
 set window_spacing 0.072
+set window_beyond 1.0
 
 proc cut_rect {rects cut} {
   lassign $cut cx0 cy0 cx1 cy1
@@ -50,33 +52,96 @@ proc cut_rect {rects cut} {
   return $kept
 }
 
-proc pin_window {pin width height} {
+# OUTLINE
+# The die area as edges {x0 y0 x1 y1} in microns, and the parts of its bounding box that lie outside
+# it (the top's notch), each reaching past the bounding box where it meets it.
+set units [$block getDefUnits]
+set corners [lmap point [[$block getDieAreaPolygon] getPoints] {
+  lmap value $point { expr {double($value) / $units} }
+}]
+set outline_edges {}
+foreach start $corners end [concat [lrange $corners 1 end] [lrange $corners 0 0]] {
+  lappend outline_edges [concat $start $end]
+}
+set die [$block getDieArea]
+set die_x0 [expr {double([$die xMin]) / $units}]
+set die_y0 [expr {double([$die yMin]) / $units}]
+set die_x1 [expr {double([$die xMax]) / $units}]
+set die_y1 [expr {double([$die yMax]) / $units}]
+
+set outline_gaps {}
+set levels [lsort -real -unique [lmap corner $corners { lindex $corner 1 }]]
+foreach low [lrange $levels 0 end-1] high [lrange $levels 1 end] {
+  set middle [expr {($low + $high) / 2}]
+  set crossings {}
+  foreach edge $outline_edges {
+    lassign $edge x0 y0 x1 y1
+    if {$x0 == $x1 && $middle > min($y0, $y1) && $middle < max($y0, $y1)} {
+      lappend crossings $x0
+    }
+  }
+  set free $die_x0
+  foreach {enter leave} [lsort -real $crossings] {
+    if {$enter > $free} {
+      lappend outline_gaps [list $free $low $enter $high]
+    }
+    set free $leave
+  }
+  if {$free < $die_x1} {
+    lappend outline_gaps [list $free $low $die_x1 $high]
+  }
+}
+set outline_gaps [lmap gap $outline_gaps {
+  lassign $gap x0 y0 x1 y1
+  list [expr {$x0 == $die_x0 ? $x0 - $window_beyond : $x0}] [expr {$y0 == $die_y0 ? $y0 - $window_beyond : $y0}] \
+    [expr {$x1 == $die_x1 ? $x1 + $window_beyond : $x1}] [expr {$y1 == $die_y1 ? $y1 + $window_beyond : $y1}]
+}]
+
+proc pin_window {pin} {
   lassign $pin x0 y0 x1 y1
   set space $::window_spacing
-  set beyond 1.0
-  if {$y1 >= $height} {
-    return [list [expr {$x0 - $space}] $y0 [expr {$x1 + $space}] [expr {$height + $beyond}]]
-  } elseif {$y0 <= 0} {
-    return [list [expr {$x0 - $space}] [expr {-$beyond}] [expr {$x1 + $space}] $y1]
-  } elseif {$x0 <= 0} {
-    return [list [expr {-$beyond}] [expr {$y0 - $space}] $x1 [expr {$y1 + $space}]]
+  set beyond $::window_beyond
+  set nearest ""
+  foreach edge $::outline_edges {
+    lassign $edge ex0 ey0 ex1 ey1
+    if {$ex0 == $ex1 && $y1 > min($ey0, $ey1) && $y0 < max($ey0, $ey1)} {
+      set distance [expr {min(abs($x0 - $ex0), abs($x1 - $ex0))}]
+    } elseif {$ey0 == $ey1 && $x1 > min($ex0, $ex1) && $x0 < max($ex0, $ex1)} {
+      set distance [expr {min(abs($y0 - $ey0), abs($y1 - $ey0))}]
+    } else {
+      continue
+    }
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set side $edge
+    }
   }
-  return [list $x0 [expr {$y0 - $space}] [expr {$width + $beyond}] [expr {$y1 + $space}]]
+  lassign $side ex0 ey0 ex1 ey1
+  if {$ex0 == $ex1 && $x1 <= $ex0} {
+    return [list $x0 [expr {$y0 - $space}] [expr {$ex0 + $beyond}] [expr {$y1 + $space}]]
+  } elseif {$ex0 == $ex1} {
+    return [list [expr {$ex0 - $beyond}] [expr {$y0 - $space}] $x1 [expr {$y1 + $space}]]
+  } elseif {$y1 <= $ey0} {
+    return [list [expr {$x0 - $space}] $y0 [expr {$x1 + $space}] [expr {$ey0 + $beyond}]]
+  }
+  return [list [expr {$x0 - $space}] [expr {$ey0 - $beyond}] [expr {$x1 + $space}] $y1]
 }
 
 proc open_pin_windows {lef_file} {
   set file [open $lef_file]
   set text [read $file]
   close $file
-  regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} $text -> width height
 
   set windows [dict create]
-  foreach {-> body} [regexp -all -inline {\n  PIN \S+\n(.*?)\n  END } $text] {
-    if {![regexp {USE SIGNAL} $body]} {
+  foreach {-> name} [regexp -all -inline {\n  PIN (\S+)\n} $text] {
+    set start [string first "\n  PIN $name\n" $text]
+    set end [string first "\n  END $name\n" $text $start]
+    set body [string range $text $start $end]
+    if {[regexp {\n    USE (POWER|GROUND) ;} $body]} {
       continue
     }
     foreach {-> layer x0 y0 x1 y1} [regexp -all -inline {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body] {
-      dict lappend windows $layer [pin_window [list $x0 $y0 $x1 $y1] $width $height]
+      dict lappend windows $layer [pin_window [list $x0 $y0 $x1 $y1]]
     }
   }
 
@@ -93,6 +158,9 @@ proc open_pin_windows {lef_file} {
         foreach window [dict get $windows $layer] {
           set rects [cut_rect $rects $window]
         }
+      }
+      foreach gap $::outline_gaps {
+        set rects [cut_rect $rects $gap]
       }
       foreach rect $rects {
         append obstruction [format "     RECT  %.4f %.4f %.4f %.4f ;\n" {*}$rect]
