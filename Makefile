@@ -336,9 +336,10 @@ routed-eco:
 eco: bct_tile_eco-views $(BCT_ECO_GDS)
 
 # HAND-OFF VIEWS
-# Each revision's levels in handoff/REVISION/LEVEL: GDS, abstract, Liberty and parasitics at every
-# corner, the final netlist and the constraints of both modes. The parasitics are extracted from the
-# final database as the sign-off extracts them.
+# Each revision's levels in handoff/REVISION/LEVEL: the routed database and its DEF, GDS, abstract,
+# Liberty and parasitics at every corner, the final netlist and the constraints of both modes, and
+# for the ECO tile the patches of its stage. The parasitics are extracted from the final database
+# as the sign-off extracts them.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := $(VIEW_CORNERS)
 HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -357,28 +358,66 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call extraction_rules,$($(level)_DIR),$(level))))
 $(eval $(call extraction_rules,$(bct_tile_eco_DIR),bct_tile))
 
-# $(1) revision, $(2) level, $(3) layout folder, $(4) view set, $(5) GDS
+# CONSTRAINTS
+# Each mode's constraints as read on the routed level, written out with every object resolved, so
+# that they name the reference register of the port budgets themselves. A view set's own timing
+# views stand for its partitions.
+HANDOFF_MODES := func shift
+handoff_mode_sdc_func = $($(1)_SDC)
+handoff_mode_sdc_shift = $($(1)_SHIFT_SDC)
+handoff_sdc = $(BUILD)/$(1)/handoff/$(call view_level,$(1))_$(2).sdc
+
+# $(1) view set, $(2) layout folder, $(3) level, $(4) the view sets of its partitions
+define handoff_sdc_rules
+$(BUILD)/$(1)/stamps/handoff_sdc.stamp: private STAMP_SETTINGS = $(PNR_RUN) $(TECH_LEF) $(CELL_LEFS) \
+  $$($(1)_VIEW_MACRO_LEFS) $$(call view_libs_$(1),slow) $$(call view_libs_$(1),fast)
+$(BUILD)/$(1)/stamps/handoff_sdc.stamp: $(2)/final/6_final.odb $(2)/final/6_final.spef flow/handoff_sdc.tcl \
+  $($(3)_FLOW)/setup.tcl $($(3)_SDC) $($(3)_SHIFT_SDC) $(foreach partition,$(4),$(call view_lef,$(partition)) \
+  $(call view_lib,$(partition),slow) $(call view_lib,$(partition),fast))
+
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode))) &: $(BUILD)/$(1)/stamps/handoff_sdc.stamp
+	mkdir -p $$(@D)
+	$(foreach mode,$(HANDOFF_MODES),LEVEL_DIR=$(2) LEVEL_FLOW=$($(3)_FLOW) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$$($(1)_VIEW_MACRO_LEFS)" SLOW_LIBS="$$(call view_libs_$(1),slow)" \
+	  FAST_LIBS="$$(call view_libs_$(1),fast)" MODE_SDC=$$(call handoff_mode_sdc_$(mode),$(3)) \
+	  HANDOFF_SDC=$$(call handoff_sdc,$(1),$(mode)) $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $$(@D)/$(mode)_sdc.log;)
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call handoff_sdc_rules,$(partition),$($(partition)_DIR),$(partition),)))
+$(eval $(call handoff_sdc_rules,bct,$(bct_DIR),bct,$(PARTITIONS)))
+$(eval $(call handoff_sdc_rules,bct_tile_eco,$(bct_tile_eco_DIR),bct_tile,))
+$(eval $(call handoff_sdc_rules,bct_eco,$(bct_DIR),bct,$(ECO_PARTITIONS)))
+
+# The ECO tile's folder also holds the stage's RTL patch, the cone patch that it applied and the
+# stage script.
+HANDOFF_ECO_FILES := $(sort $(wildcard eco/*.patch)) $(bct_tile_eco_DIR)/eco/patch.txt $(bct_tile_eco_DIR)/eco/patch.rpt \
+  flow/tile/eco.tcl
+
+# $(1) revision, $(2) level, $(3) layout folder, $(4) view set, $(5) GDS, $(6) further files
 define handoff_rules
-$(1)_$(2)_HANDOFF := $(5) $(call view_lef,$(4)) $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(4),$(corner))) \
-  $(3)/final/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(3)/handoff/$(2)_$(corner).spef) \
-  $($(2)_SDC) $($(2)_SHIFT_SDC)
+$(1)_$(2)_HANDOFF := $(3)/final/6_final.odb $(3)/final/6_final.def $(5) $(call view_lef,$(4)) \
+  $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(4),$(corner))) $(3)/final/6_final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/handoff/$(2)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(4),$(mode))) $(6)
 
 $(HANDOFF_DIR)/$(1)/$(2)/manifest.txt: $(HANDOFF_DIR)/stamps/$(1)_$(2).stamp
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
+	cp $(3)/final/6_final.odb $$(@D)/$(2).odb
+	cp $(3)/final/6_final.def $$(@D)/$(2).def
 	cp $(5) $$(@D)/$(2).gds
 	cp $(call view_lef,$(4)) $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(4),$(corner))) $$(@D)/
 	cp $(3)/final/6_final.v $$(@D)/$(2).v
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(3)/handoff/$(2)_$(corner).spef) $$(@D)/
-	cp $($(2)_SDC) $$(@D)/$(2)_func.sdc
-	cp $($(2)_SHIFT_SDC) $$(@D)/$(2)_shift.sdc
-	cd $$(@D) && md5sum $$$$(ls | grep -v manifest.txt) > manifest.txt
+	cp $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(4),$(mode))) $$(@D)/
+	$(if $(6),mkdir -p $$(@D)/eco && cp $(6) $$(@D)/eco/)
+	cd $$(@D) && find . -type f ! -name manifest.txt | sort | xargs md5sum > manifest.txt
 
 $(HANDOFF_DIR)/stamps/$(1)_$(2).stamp: $$($(1)_$(2)_HANDOFF)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,base,$(level),$($(level)_DIR),$(level),$($(level)_DIR)/final/6_final.gds)))
-$(eval $(call handoff_rules,eco,bct_tile,$(bct_tile_eco_DIR),bct_tile_eco,$(bct_tile_eco_DIR)/final/6_final.gds))
+$(eval $(call handoff_rules,eco,bct_tile,$(bct_tile_eco_DIR),bct_tile_eco,$(bct_tile_eco_DIR)/final/6_final.gds,$(HANDOFF_ECO_FILES)))
 $(eval $(call handoff_rules,eco,bct_fit,$(bct_fit_DIR),bct_fit,$(bct_fit_DIR)/final/6_final.gds))
 $(eval $(call handoff_rules,eco,bct,$(bct_DIR),bct_eco,$(BCT_ECO_GDS)))
 

@@ -190,8 +190,9 @@ delay of the layout they come from.
 
 The port budgets assume that the neighbours' flops see the clock edge at the
 same time as the block's registers. Every port delay counts from the mean
-clock arrival at the block's own registers on that clock (the sign-off's
-``at_mean_arrival``), so chip integration must balance ``clk_core`` at the
+clock arrival at the block's own registers on that clock (in the hand-off
+SDC, the register named by ``-reference_pin``), so chip integration must
+balance ``clk_core`` at the
 block pin against the counting block and the link framer by the block's
 insertion delay, and ``clk_reg`` against the register host. Skew between the
 chip's tree and the block's comes out of the outside's share.
@@ -399,7 +400,8 @@ top crosses a tile only on M7 and the fit only on M6 and M7.
 
 The block leaves nothing free above it. M7 carries both signals and supply
 straps over the whole die, and the M8 and M9 mesh covers the whole L, so no
-chip-level wire may cross the block. The notch is outside the outline.
+chip-level wire may cross the block. The notch is outside the outline and
+free on every layer (see the abstract under Views).
 
 The routed top holds 12,396 cells. Its long buses between the partitions
 carry no buffers against crosstalk, because the router's repair is set to
@@ -414,7 +416,10 @@ collects the views in ``build/handoff/REVISION/LEVEL/``. REVISION is
 ``base`` or ``eco`` and LEVEL is ``bct_tile``, ``bct_fit`` or ``bct``. The
 ``eco`` folders hold the ECO tile, the base's fit and the ECO top. Every
 view comes from the level's final routed database, and each folder also has
-a ``manifest.txt`` with the checksum of every file in it.
+a ``manifest.txt`` with the checksum of every file in it. The ECO tile's
+folder also holds, in ``eco/``, the RTL patch of the revision, the list of
+cells and connections that its stage applied (``patch.txt``, with the
+report ``patch.rpt``) and the stage script.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +427,10 @@ a ``manifest.txt`` with the checksum of every file in it.
    * - View
      - Files
      - How it is made
+   * - Routed database
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - The level's final database after fill, and its DEF. The top's DEF
+       gives the L as its die area.
    * - GDS
      - ``LEVEL.gds``
      - The final DEF merged with the standard cells' GDS and, at the top, with
@@ -429,10 +438,15 @@ a ``manifest.txt`` with the checksum of every file in it.
        layout in the kit and stays an empty cell.
    * - LEF abstract
      - ``LEVEL.lef``
-     - The block's outline and pins, with every layer that the level uses
-       closed over its whole area. Each signal pin gets a window through the
-       obstruction of its own layer, from its inner end out past the edge,
-       so that a router can reach it on its layer.
+     - The block's pins, with every layer that the level uses closed over
+       its outline. Each signal pin gets a window through the obstruction of
+       its own layer, from its inner end out past the outline edge that it
+       sits on, so that a router can reach it on its layer. Supply pins get
+       none, since they are reached from above. The kit's technology LEF
+       has no overlap layer, so the top's ``SIZE`` is the L's bounding box,
+       but its obstructions cover only the L and leave the notch free on
+       every layer. A placer that checks overlap by ``SIZE`` must be told
+       that the counting block may sit in the notch.
    * - Liberty, SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - A timing model of the routed level on its own clock tree and
@@ -453,10 +467,12 @@ a ``manifest.txt`` with the checksum of every file in it.
        the same wires and only the cells' timing differs between corners.
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - The level's constraints of each mode, as in ``constraints/``. The
-       files take the reference register for ``at_mean_arrival`` from the
-       sign-off's ``sdc.tcl``, so chip-level timing must provide that
-       procedure or name the reference itself.
+     - The level's constraints of each mode, as in ``constraints/``, read
+       on the routed level with the slow and fast corners loaded and
+       written out again with every object resolved. The port delays name
+       their reference register (``-reference_pin``), the register nearest
+       the mean clock arrival at both corners, so the files need none of the
+       procedures that ``constraints/`` sources.
 
 ECO revision
 ------------
