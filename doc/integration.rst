@@ -116,13 +116,13 @@ it. The counting block's wires must therefore cross the notch edge by about
 connect to nothing inside, and their pins carry a second shape that extends
 them inward to the default length.
 
-The south pins are not fixed. In the routed top of the record "Routing the
-top", ``clk_core`` is at x = 151.2 um, ``scan_en`` at 151.7 um,
-``rst_core_n`` at 165.7 um, ``rst_reg_n`` at 178.3 um and ``clk_reg``
-at 187.6 um, and the register port fills x = 171.2 to 213.5 um. The scan pins
+The south pins are not fixed. In the routed top of the record "Abstracts of
+the levels", ``clk_core`` is at x = 151.9 um, ``scan_en`` at 152.0 um,
+``rst_core_n`` at 165.7 um, ``rst_reg_n`` at 181.7 um and ``clk_reg``
+at 187.5 um, and the register port fills x = 171.6 to 213.5 um. The scan pins
 are spread along the edge near the partitions whose chains they carry. The
-pin placer can move a south pin by a track from one build of the top to the
-next, so the places must be taken from the hand-off LEF of the revision in
+pin placer can move a south pin by a few tracks whenever the top is placed
+again, so the places must be taken from the hand-off LEF of the revision in
 use.
 
 The scan ports carry 38 chains: bits 0 to 2 are the top's own on
@@ -163,7 +163,9 @@ clock pin until the partition's registers, by the insertion delay in its
 timing view, meet the mean of the top's own registers at the fast corner.
 The top's clock stage estimates its own wires from the extraction rules, so
 the balance still holds after routing (record "Flat timing of the top").
-The routed top's clock report gives these latencies on the rising edge:
+The routed top's clock report gives these network latencies on the rising
+edge, the earliest with the early derate and the latest with the late one
+(layout of the record "Abstracts of the levels"):
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +174,14 @@ The routed top's clock report gives these latencies on the rising edge:
      - SS (ps)
      - FF (ps)
    * - ``clk_core``, earliest partition clock pin
-     - 201
-     - 127
+     - 216
+     - 139
    * - ``clk_core``, latest of the top's own registers
-     - 516
-     - 308
+     - 509
+     - 320
    * - ``clk_reg``, its registers
-     - 67 to 81
-     - 38 to 47
+     - 68 to 82
+     - 39 to 47
 
 Inside a tile the clock takes up to 252 ps more at SS (record "Sign-off of
 the tile"). On the layout of the record "Flat timing of the top" the mean
@@ -403,7 +405,7 @@ straps over the whole die, and the M8 and M9 mesh covers the whole L, so no
 chip-level wire may cross the block. The notch is outside the outline and
 free on every layer (see the abstract under Views).
 
-The routed top holds 12,396 cells. Its long buses between the partitions
+The routed top holds 12,491 cells. Its long buses between the partitions
 carry no buffers against crosstalk, because the router's repair is set to
 add none (record "Repair buffers of the top"). No crosstalk analysis has been
 run on the block.

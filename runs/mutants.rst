@@ -129,4 +129,13 @@ none changes a port under inputs that the interface specification allows.
   uses read data only in the cycle after an enabled read.
 
 The misses stay listed in the pending file of the sign-off configuration. The
-sign-off's own proof of equivalence left them undecided within its time.
+sign-off's own proof of equivalence left them undecided within its time. Its
+logs show why: each mutant's proof runs under a 20 s processor limit on a
+model of the whole design, which the proof reads as 44,159 latches and
+894,421 AND nodes, and every proof log of the last round (0539c99) is empty,
+so none of the six reached a verdict. Survivors 13, 14, 15 and 18 would be
+replaced if that proof finished, but equivalence on these needs invariants
+over the frame sequence (for example that a swap always overwrites the
+frame configuration before any reader takes it), which a proof of that
+kind does not find by matching signals, so a longer time-out is not
+expected to help.
