@@ -499,14 +499,17 @@ configuration.
 
    * - View
      - Base and ECO revision
-   * - top DEF, netlist, SPEF, LEF, bumps
+   * - top database, DEF, netlist, SPEF, SDC, LEF, bumps
      - the same
    * - top GDS
      - differs only in the tile cell that it merges
    * - top timing views
      - written with the ECO tile's timing views inside, so they can differ
-   * - tile GDS, netlist, timing views, SPEF
+   * - tile database, DEF, GDS, netlist, timing views, SPEF
      - differ
+   * - tile SDC
+     - differs only in the reference register of the port delays, since
+       the new flops move the mean clock arrival
    * - tile LEF abstract
      - the same
 

@@ -287,6 +287,72 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 12,396
      - 94,414
+   * - `abstracts of the levels <abstracts.rst>`_
+     - 9300689
+     - top
+     - routed, whole sign-off (not recorded)
+     - +31.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,491
+     - 94,414
+   * - `make signoff, bct_tile, release 1.1 <release_1_1.rst>`_
+     - 69c2e25
+     - tile
+     - SIGNOFF PASS
+     - +4.9
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 58,100
+     - 16,829
+   * - `make signoff, bct_fit, release 1.1 <release_1_1.rst>`_
+     - 69c2e25
+     - fit
+     - SIGNOFF PASS
+     - +10.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,141
+     - 1,911
+   * - `make signoff, bct, release 1.1 <release_1_1.rst>`_
+     - 69c2e25
+     - top
+     - SIGNOFF OPEN (mutants)
+     - +31.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,491
+     - 94,414
+   * - `make signoff, bct_tile-eco, release 1.1 <release_1_1.rst>`_
+     - 69c2e25
+     - tile, ECO revision
+     - SIGNOFF PASS
+     - +3.5
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 58,183
+     - 16,829
+   * - `make signoff, bct-eco, release 1.1 <release_1_1.rst>`_
+     - 69c2e25
+     - top, ECO revision
+     - SIGNOFF OPEN (mutants)
+     - +31.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,491
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`__,
 `tile <bct_tile_placed.png>`__, `fit <bct_fit_placed.png>`__. Routed:

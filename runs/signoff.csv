@@ -1,34 +1,34 @@
 name,figure,value
 bct,bench_frame_cycles,3599
 bct,bench_shift_latency_cycles,3660
-bct,cell_area_um2,1972
+bct,cell_area_um2,1965.98
 bct,core_area_um2,125885
 bct,die_area_um2,125885
 bct,excepted_endpoints,362
 bct,exceptions,16
-bct,hold_slack_ns,0.008858
+bct,hold_slack_ns,0.009272
 bct,max_delays_ns,0.7
 bct,period_ns,0.7407
-bct,power_mw,353.473
-bct,setup_slack_ns,0.0544
+bct,power_mw,353.499
+bct,setup_slack_ns,0.031079
 bct,synth_cells,7316
 bct,timed_endpoints,15060
-bct,wire_length_um,233908
+bct,wire_length_um,234655
 bct-eco,bench_frame_cycles,3599
 bct-eco,bench_shift_latency_cycles,3660
-bct-eco,cell_area_um2,1972
+bct-eco,cell_area_um2,1965.98
 bct-eco,core_area_um2,125885
 bct-eco,die_area_um2,125885
 bct-eco,excepted_endpoints,362
 bct-eco,exceptions,16
-bct-eco,hold_slack_ns,0.008858
+bct-eco,hold_slack_ns,0.009272
 bct-eco,max_delays_ns,0.7
 bct-eco,period_ns,0.7407
-bct-eco,power_mw,353.476
-bct-eco,setup_slack_ns,0.0544
+bct-eco,power_mw,353.502
+bct-eco,setup_slack_ns,0.031079
 bct-eco,synth_cells,7316
 bct-eco,timed_endpoints,15060
-bct-eco,wire_length_um,233908
+bct-eco,wire_length_um,234655
 bct_fit,bench_frame_cycles,3599
 bct_fit,bench_shift_latency_cycles,3660
 bct_fit,cell_area_um2,1378.16
