@@ -354,7 +354,11 @@ the ``clk_core`` domain, the requester lowers ``reg_req``, and the port lowers
 ``reg_ack``. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must stay stable
 while ``reg_req`` is 1. ``reg_rdata`` holds its value from the rise of
 ``reg_ack`` until the next acknowledge, and is 0 from a register-port reset
-until the first acknowledge after it. A new request may be raised as soon as
+until the first acknowledge after it. A read returns the register's value in
+one cycle of the transfer. A write also returns data, namely the value that a
+read of the same address would have returned just before the write took
+effect. For ``THRESHOLD01`` to ``SHIFT`` that is the register's previous
+contents, and for ``COMMIT`` and unlisted addresses it is 0. A new request may be raised as soon as
 ``reg_ack`` is low. A transfer takes about 6 ``clk_reg`` cycles.
 
 Resets and transfers:
@@ -369,7 +373,8 @@ Resets and transfers:
   and was served before the reset is not served again.
 - A write that either reset meets is either in effect afterwards or not done
   at all. A write that is done before a core reset is then cleared by it. A
-  read that a reset meets returns a value from before or after the reset.
+  read that a reset meets, and the data that a write which a reset meets
+  returns, are values from before or after the reset.
   Every later transfer is served normally.
 
 Register map

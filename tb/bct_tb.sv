@@ -787,7 +787,9 @@ module bct_tb;
     end
   endtask
 
-  task automatic check_read(input logic [7:0] address, input logic [31:0] value, input int index);
+  // A write returns the value that a read of its address would have returned just before it.
+  task automatic check_read(input logic [7:0] address, input logic [31:0] value, input int index,
+                            input bit write);
     int base;
     int keep;
     int first;
@@ -807,8 +809,13 @@ module bct_tb;
     end
     if (keep == 0) begin
       base = read_table + 2 * (index * hypotheses + first);
-      fail($sformatf("read of %02h gave %08h, expected %08h or %08h", address, value, image[base],
-                     image[base + 1]));
+      if (write) begin
+        fail($sformatf("write to %02h returned %08h, expected %08h or %08h", address, value, image[base],
+                       image[base + 1]));
+      end else begin
+        fail($sformatf("read of %02h gave %08h, expected %08h or %08h", address, value, image[base],
+                       image[base + 1]));
+      end
       for (int h = 0; h < hypotheses; h++) begin
         alive[h] = h == first;
       end
@@ -1002,8 +1009,13 @@ module bct_tb;
       @(negedge clk_reg);
       wait_ack(1'b0, "release after a reset", timed_out);
       if (check && read_data != image[at + 7] && read_data != image[at + 8]) begin
-        fail($sformatf("read of %02h met by a reset gave %08h, expected %08h or %08h", address, read_data,
-                       image[at + 7], image[at + 8]));
+        if (write) begin
+          fail($sformatf("write to %02h met by a reset returned %08h, expected %08h or %08h", address,
+                         read_data, image[at + 7], image[at + 8]));
+        end else begin
+          fail($sformatf("read of %02h met by a reset gave %08h, expected %08h or %08h", address, read_data,
+                         image[at + 7], image[at + 8]));
+        end
       end
     end
     // The simulator's wait fork fails to build with split functions, so the pulses are counted.
@@ -1031,32 +1043,37 @@ module bct_tb;
       case (op)
         R_WRITE: begin
           transfer(1'b1, image[at + 1][7:0], image[at + 2], value);
-          at += 3;
+          if (image[at + 3] != NONE) begin
+            check_read(image[at + 1][7:0], value, int'(image[at + 3]), 1'b1);
+          end
+          at += 4;
         end
         R_READ: begin
           transfer(1'b0, image[at + 1][7:0], '0, value);
           if (image[at + 2] != NONE) begin
-            check_read(image[at + 1][7:0], value, int'(image[at + 2]));
+            check_read(image[at + 1][7:0], value, int'(image[at + 2]), 1'b0);
           end
           at += 3;
         end
         R_COMMIT: begin
           low = results;
           transfer(1'b1, image[at + 1][7:0], image[at + 2], value);
+          check_read(image[at + 1][7:0], value, int'(image[at + 4]), 1'b1);
           commit_window(int'(image[at + 3]), low, int'(ack_eofs));
-          at += 4;
+          at += 5;
         end
         R_COMMIT_RELEASE: begin
           low = results;
           release_after(argument, int'(image[at + 4]));
           transfer(1'b1, image[at + 1][7:0], image[at + 2], value);
+          check_read(image[at + 1][7:0], value, int'(image[at + 5]), 1'b1);
           commit_window(int'(image[at + 3]), low, int'(ack_eofs));
-          at += 5;
+          at += 6;
         end
         R_READ_RELEASE: begin
           release_after(argument, int'(image[at + 3]));
           transfer(1'b0, image[at + 1][7:0], '0, value);
-          check_read(image[at + 1][7:0], value, int'(image[at + 2]));
+          check_read(image[at + 1][7:0], value, int'(image[at + 2]), 1'b0);
           at += 4;
         end
         R_WAIT_HOLD: begin

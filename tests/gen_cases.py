@@ -170,8 +170,35 @@ class Epoch:
 
     # REGISTER PROGRAM
 
-    def write(self, address, data):
-        self.register_words += [R_WRITE, address, data]
+    def staged_word(self, address, config=None, shift=None):
+        """What a read of the address returns after the program's own writes, or
+        None where traffic decides it."""
+        config = self.staging if config is None else config
+        shift = self.staging_shift if shift is None else shift
+        if address == model.REG_ID:
+            return ID_VALUE
+        if address == model.REG_SHIFT:
+            return model.shift_word(shift)
+        if model.REG_THRESHOLD01 <= address <= model.REG_GRID:
+            return dict(config.words())[address]
+        if address in (model.REG_STATUS, model.REG_SHIFT_NOW, model.REG_DROPPED, model.REG_FRAMES):
+            return None
+        return 0
+
+    def check(self, spec):
+        if spec is None:
+            return NONE
+        self.reads.append(spec)
+        return len(self.reads) - 1
+
+    def write(self, address, data, returned=None):
+        """A write, checked against the value that a read of its address returns
+        just before it takes effect. returned overrides that value where the
+        program alone does not fix it."""
+        if returned is None:
+            value = self.staged_word(address)
+            returned = None if value is None else ("value", value)
+        self.register_words += [R_WRITE, address, data, self.check(returned)]
         self.staging = self.staging.with_word(address, data)
         if address == model.REG_SHIFT:
             self.staging_shift = model.shift_from_word(data)
@@ -182,11 +209,7 @@ class Epoch:
             self.write(address, data)
 
     def read(self, address, spec=None):
-        index = NONE
-        if spec is not None:
-            index = len(self.reads)
-            self.reads.append(spec)
-        self.register_words += [R_READ, address, index]
+        self.register_words += [R_READ, address, self.check(spec)]
 
     def read_value(self, address, value):
         self.read(address, ("value", value))
@@ -228,7 +251,20 @@ class Epoch:
 
     def transfer_reset(self, resets, request, write, address, data, delay_ps, core_cycles, reg_cycles,
                        expected=None):
-        """A transfer that a reset meets; expected holds the read values allowed."""
+        """A transfer that a reset meets; expected holds the two values allowed.
+        A write returns the register's value from before the reset, or from
+        after it, which is the reset value after a core reset and its own data
+        after a register-port reset, since a held request can then be served
+        again."""
+        if write and expected is None:
+            before = self.staged_word(address)
+            if resets & RESET_CORE:
+                after = self.staged_word(address, Config(), (0, 0))
+            else:
+                written = self.staging.with_word(address, data)
+                after = self.staged_word(address, written, model.shift_from_word(data))
+            if before is not None:
+                expected = (before, after)
         first, second = expected if expected is not None else (0, 0)
         self.register_words += [R_TXN_RESET | (resets << 8) | (request << 16) | (int(write) << 24), address,
                                 data & model.MASK32, delay_ps & model.MASK32, core_cycles, reg_cycles,
@@ -254,10 +290,12 @@ class Epoch:
         elif shift_frames is None:
             shift_frames = tuple(range(low, high + 2))
         commit = Commit(self.staging, shift, tuple(config_frames), tuple(shift_frames), tuple(drops))
+        returned = self.check(("value", self.staged_word(address)))
         if release is None:
-            self.register_words += [R_COMMIT, address, data, len(self.commits)]
+            self.register_words += [R_COMMIT, address, data, len(self.commits), returned]
         else:
-            self.register_words += [R_COMMIT_RELEASE | (self.holds << 8), address, data, len(self.commits), release]
+            self.register_words += [R_COMMIT_RELEASE | (self.holds << 8), address, data, len(self.commits), release,
+                                    returned]
             self.hold_frames = None
         self.commits.append(commit)
         self.shift_written = False
@@ -350,7 +388,7 @@ class Image:
                 address, data = pending
                 reset_value = dict(Config().words())[address]
                 epoch.read(address, ("alt", data, reset_value))
-                epoch.write(address, reset_value)
+                epoch.write(address, reset_value, ("alt", data, reset_value))
         self.epochs.append(epoch)
         return epoch
 
@@ -584,9 +622,11 @@ def configuration():
     staged = epoch.staging
     epoch.write(model.REG_SHIFT, model.shift_word((3, -5)))
     for address in (0x03, 0x0F, 0x82, 0x42, 0x12, 0x8A, 0x84, 0xFE):
-        epoch.register_words += [R_WRITE, address, 0xFFFFFFFF]
-    for address in (model.REG_ID, model.REG_STATUS, model.REG_SHIFT_NOW, model.REG_DROPPED, model.REG_FRAMES):
-        epoch.register_words += [R_WRITE, address, 0xFFFFFFFF]
+        epoch.write(address, 0xFFFFFFFF)
+    epoch.write(model.REG_ID, 0xFFFFFFFF)
+    epoch.write(model.REG_STATUS, 0xFFFFFFFF, ("value", 1))
+    for address in (model.REG_SHIFT_NOW, model.REG_DROPPED, model.REG_FRAMES):
+        epoch.write(address, 0xFFFFFFFF, ("value", 0))
     epoch.read_value(model.REG_ID, ID_VALUE)
     epoch.read_value(model.REG_STATUS, 1)
     epoch.read_value(model.REG_SHIFT_NOW, 0)
@@ -894,6 +934,10 @@ def core_resets():
     epoch.quiet()
     epoch.check_staging()
     epoch.check_counters()
+
+    # writes after the reset return the reset values
+    epoch.stage(config)
+    epoch.write(model.REG_SHIFT, model.shift_word((12, -4)))
     epoch.ready(READY_LOW)
     epoch.release(epoch.holds)
     epoch.empty_frames(3)
@@ -989,12 +1033,14 @@ def register_resets():
                 epoch.transfer_reset(RESET_REG, request, True, address, data, delay, 0, 4)
                 if request == REQUEST_HOLD:
                     epoch.read_value(address, data)
+                    epoch.write(address, old, ("value", data))
                 else:
                     epoch.read(address, ("alt", old, data))
+                    epoch.write(address, old, ("alt", old, data))
             else:
                 epoch.transfer_reset(RESET_REG, request, False, address, 0, delay, 0, 4, (old, old))
                 epoch.read_value(model.REG_ID, ID_VALUE)
-            epoch.write(address, old)
+                epoch.write(address, old)
     epoch.check_staging()
     epoch.release(held)
     epoch.random_frame(0xA03, 900, beam_for(config, -1, -1), radius=20)
