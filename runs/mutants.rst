@@ -25,18 +25,25 @@ drew the same mutants.
      - 0539c99 with the runs
      - 24 of 30 (80%)
      - 19 of 20 (95%)
+   * - ``patience = 30`` in a scratch configuration
+     - c46f20c
+     - 24 of 30 (80%)
+     - 19 of 20 (95%)
+   * - the data that a write returns is checked
+     - 641249e
+     - 25 of 30 (83%)
+     - 19 of 20 (95%)
 
-The last round ran ``signoff run signoff/bct.toml --only bench,mutants -j 4``
-(1,137 s for the mutants) and ended OPEN on the pending row:
+The last round ran ``signoff run signoff/bct.toml --only mutants -j 8``
+(742 s) and ended OPEN on the pending row:
 
 .. code-block:: text
 
-   PASS  bench        14 of 14 items passed, 42 s
-   OPEN  mutants      1 of 2 items passed, 1137 s
-           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   OPEN  mutants      1 of 2 items passed, 742 s
+           fail all: 83 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
 The bar is 85% of the first draw and 70% of the second, so the first draw
-stays open.
+stays open, one mutant short.
 
 Tests added for survivors
 -------------------------
@@ -52,6 +59,13 @@ Tests added for survivors
 - 23, the fit never reset. ``test=reset_core`` sweeps minimum-length core
   resets over a pass end, the zone sums in flight and the fit's tail, each
   followed by known frames.
+- 8, a register request captured twice, so that the access is done in two
+  successive cycles. The interface specification now states the data that a
+  write returns (the value that a read of the address returned just before
+  the write took effect), and the bench checks it at every write that no
+  reset meets. Every run that writes a staging register writes a changed
+  value, and the mutant then returns the new value, sampled again after the
+  first write. ``test=capture`` catches it.
 - 108, the committed-shift rule. ``test=loop`` commits a shift while a loop
   update waits, after the next frame has started, and at fixed offsets of -2
   to +2 cycles from a frame start.
@@ -60,8 +74,9 @@ Survivors
 ---------
 
 Each remaining survivor was read against the RTL, and the three whose effect
-at the ports could be argued got one more directed run. None was caught, and
-none changes a port under inputs that the interface specification allows.
+at the ports could be argued got one more directed run. Only 8 was caught
+since, by the check of the data that a write returns. None of the others
+changes a port under inputs that the interface specification allows.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +87,8 @@ none changes a port under inputs that the interface specification allows.
      - Result
    * - 8
      - a register request is captured twice, one cycle apart
-     - ``test=capture``
-     - alive
+     - ``test=capture``, then the check of the data that a write returns
+     - caught (641249e)
    * - 13
      - the frame configuration register misses its reset value
      - none
@@ -98,7 +113,8 @@ none changes a port under inputs that the interface specification allows.
 - 8: the access is done twice, in successive cycles. A repeated write or
   commit writes the same values, and the second commit carries no written
   shift. A repeated read takes its sample one cycle later without moving the
-  acknowledge. ``test=capture`` reads ``DROPPED`` and ``FRAMES`` while a
+  acknowledge. A repeated write does the same, and its second sample already
+  holds the written value, which is what the check of a write's data sees. ``test=capture`` reads ``DROPPED`` and ``FRAMES`` while a
   frame of one dropped event is released at 40 points, half a core cycle
   apart, and three of them put the change into the cycle of the second
   capture. The mutant then returns the new count where the design returns the
@@ -128,14 +144,24 @@ none changes a port under inputs that the interface specification allows.
 - 99 (control draw): an SRAM read enable of tile 1 stuck at 1. Every reader
   uses read data only in the cycle after an enabled read.
 
-The misses stay listed in the pending file of the sign-off configuration. The
-sign-off's own proof of equivalence left them undecided within its time. Its
-logs show why: each mutant's proof runs under a 20 s processor limit on a
-model of the whole design, which the proof reads as 44,159 latches and
-894,421 AND nodes, and every proof log of the last round (0539c99) is empty,
-so none of the six reached a verdict. Survivors 13, 14, 15 and 18 would be
-replaced if that proof finished, but equivalence on these needs invariants
-over the frame sequence (for example that a swap always overwrites the
-frame configuration before any reader takes it), which a proof of that
-kind does not find by matching signals, so a longer time-out is not
-expected to help.
+The misses stay listed in the pending file of the sign-off configuration.
+The sign-off's own proof of equivalence left them undecided. Each mutant's
+proof runs under a 20 s processor limit on a model of the whole design, which
+the proof reads as 44,159 latches and 894,421 AND nodes. In the round at
+c46f20c, 49 of the 51 proof logs are empty, so the proof stops before it has
+read the model. The sign-off's help says that ``patience = N`` multiplies
+every tool's time-out, so that round ran with ``patience = 30`` in a scratch
+configuration (not committed) that includes ``signoff/bct.toml``. The proofs'
+command lines still gave ``prlimit --cpu=20``, and the analysis that sets
+aside memory-only survivors still gave ``--cpu=82``, the same as without the
+key, and the figures did not change. The proof of survivor 15, whose clock
+gate takes the inverted clock, read a model without latches and reported it
+different in 0.00 s.
+
+Survivors 13, 14, 15 and 18 would be replaced if a proof found them equal.
+A proof that matches signals is not expected to do so even with more time,
+because equivalence on these needs invariants over the frame sequence (for
+example that a swap always overwrites the frame configuration before any
+reader takes it). Survivor 26 differs at the ports under a core reset
+shorter than the specification's minimum, which a proof over all inputs
+allows, so it stays a survivor in any case.
