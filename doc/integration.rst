@@ -561,8 +561,8 @@ The sign-off verdict of each level and revision is given in the README, and
 ``signoff/pending`` lists every miss that stands. For integration these
 points remain:
 
-- The bench's mutant score over all modules is 80% against the 85% target
-  after three attempts. Its six survivors change nothing at the ports under
+- The bench's mutant score over all modules is 83% against the 85% target
+  after four attempts. Its five survivors change nothing at the ports under
   legal inputs (record "Mutants").
 - SRAM timing and power are estimates (see the SRAM section).
 - DRC markers in rules that stock ASAP7 blocks also break are not judged

@@ -353,6 +353,83 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 12,491
      - 94,414
+   * - `mutants, patience = 30 <mutants.rst>`_
+     - c46f20c
+     - top
+     - mutant draw, 24 of 30 (80%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `mutants, data that a write returns <mutants.rst>`_
+     - 641249e
+     - top
+     - mutant draw, 25 of 30 (83%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `make signoff, bct_tile, release 1.2 <release_1_2.rst>`_
+     - 247ab43
+     - tile
+     - SIGNOFF PASS
+     - +4.9
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 58,100
+     - 16,829
+   * - `make signoff, bct_fit, release 1.2 <release_1_2.rst>`_
+     - 247ab43
+     - fit
+     - SIGNOFF PASS
+     - +10.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,141
+     - 1,911
+   * - `make signoff, bct, release 1.2 <release_1_2.rst>`_
+     - 247ab43
+     - top
+     - SIGNOFF OPEN (mutants)
+     - +31.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,491
+     - 94,414
+   * - `make signoff, bct_tile-eco, release 1.2 <release_1_2.rst>`_
+     - 247ab43
+     - tile, ECO revision
+     - SIGNOFF PASS
+     - +3.5
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 58,183
+     - 16,829
+   * - `make signoff, bct-eco, release 1.2 <release_1_2.rst>`_
+     - 247ab43
+     - top, ECO revision
+     - SIGNOFF OPEN (mutants)
+     - +31.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,491
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`__,
 `tile <bct_tile_placed.png>`__, `fit <bct_fit_placed.png>`__. Routed:
