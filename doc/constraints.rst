@@ -57,8 +57,8 @@ Drivers and loads
 -----------------
 
 Every input, clocks included, is driven by ``BUFx2_ASAP7_75t_R`` and every
-output carries 5 fF. We use the same driver and load at the partition ports
-as at the top ports. The real neighbour of a partition port is a top-level
+output carries 5 fF. The partition ports have the same driver and load as
+the top ports. The real neighbour of a partition port is a top-level
 flop or buffer in the channel, and a BUFx2 with 5 fF is a modest stand-in for
 it at every corner.
 

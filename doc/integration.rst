@@ -343,13 +343,77 @@ Bump pattern:
 The package must take the bump places from the hand-off LEF, which lists every
 pad of the revision in use.
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The power of each level is given two ways, both from the clean
+``make signoff`` run of commit 247ab43 (release 1.2, record "Sign-off of
+release 1.2") at TT on the bench's workload. In that workload every SRAM is
+active. In each tile one buffer of four SRAMs accumulates while the other
+streams and is cleared behind its last pass, and the two swap at every frame,
+so all eight SRAMs of a tile read and write.
+
+- The sign-off's figure counts each SRAM at its own Liberty power (7.4 mW on
+  the workload, from the typical-only model) plus 1.2 mW, so 8.6 mW a macro.
+  At the top it counts each tile at 87.3 mW and the fit at 0.87 mW, as their
+  own runs gave them, on top of the top's own cells. These figures are
+  estimates.
+- The specification's Power section takes each active SRAM as 1.2 mW. The
+  second figure is the cells' power of the same run plus 1.2 mW for each of
+  the 8 SRAMs of a tile, or the 32 of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off (mW)
+     - SRAMs in it (mW)
+     - Cells (mW)
+     - Cells plus 1.2 mW an SRAM (mW)
+   * - tile
+     - 87.3 (estimate)
+     - 68.9 (estimate)
+     - 18.4
+     - 28.0
+   * - ECO tile
+     - 87.4 (estimate)
+     - 68.9 (estimate)
+     - 18.5
+     - 28.1
+   * - fit
+     - 0.87
+     - none
+     - 0.87
+     - 0.87
+   * - top
+     - 353.5 (estimate)
+     - 275.5 (estimate)
+     - 78.1, 3.4 of it the top's own
+     - 116.5
+   * - ECO top
+     - 353.5 (estimate)
+     - 275.5 (estimate)
+     - 78.3, 3.4 of it the top's own
+     - 116.7
+
+The ECO top's sign-off counts each tile at the base tile's 87.3 mW, and its
+cells and SRAM columns take the ECO tile's own run. ``scripts/power_split.py``
+prints both figures from a sign-off folder, and fails when the run has no
+power figures. A top needs its partitions' folders too::
+
+  scripts/power_split.py build/signoff/bct \
+    --partition build/signoff/bct_tile --partition build/signoff/bct_fit
+
+Static IR drop
+~~~~~~~~~~~~~~
+
 The static drop is 2% per rail in all. The top takes 1.4% from its bumps to
 the partitions' supply pins, and each partition 0.6% from its pins to its
-cells, because the drops add. The top's share is checked with each partition
-drawing its whole power from its own sign-off run on the workload, as the
-specification's Power section sets it. That is 87.3 mW a tile, 68.9 mW of it
-in its SRAMs, and 0.869 mW for the fit (records "Sign-off of the tile" and
-"Sign-off of the fit"), 353.5 mW counted in all.
+cells, because the drops add. Every drop figure uses the larger current, the
+sign-off's. The top's share is checked with each partition drawing its whole
+power from its own sign-off run on the workload, as the specification's Power
+section sets it (87.3 mW a tile and 0.87 mW for the fit, 353.5 mW counted in
+all).
 
 .. list-table::
    :header-rows: 1

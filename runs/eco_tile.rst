@@ -4,8 +4,8 @@ Functional ECO of the tile
 The ECO revision makes each of the tile's four accumulate units add the
 event's multiplicity (1 to 3, saturating at 255) instead of 1. The RTL
 change is ``eco/multiplicity.patch``: two ``add_mult`` flops beside
-``add_bin`` in each unit, and ``add_mult`` as the adders' addend. We applied
-it as a scripted stage on the base's final tile (commit 18ad9e7), so that
+``add_bin`` in each unit, and ``add_mult`` as the adders' addend. It is
+applied as a scripted stage on the base's final tile (commit 18ad9e7), so that
 macros, pins, clock tree and the placement of every other cell stay as make
 builds them. ``make bct_tile_eco-gds`` runs the whole stage.
 

@@ -106,7 +106,7 @@ therefore ended behind the top's registers:
 The estimate from the extraction rules, on the same database, comes within
 3 ps of extraction.
 
-We also checked the two other suspects. The logic between the port and the
+The two other suspects were also checked. The logic between the port and the
 flop holds four hold buffers (163 ps at SS). At FF the top alone meets hold
 on ``res_ready`` by 42.3 ps, so the pads are more than the 10 ps margin
 asks, but they are the same in both views. The port's pin and the result
@@ -238,7 +238,7 @@ clock tree tables are single zeros with no index, and the reading of the
 insertion delay (``view_table`` in ``flow/lib/clock.tcl``) finds no index to
 interpolate on. This happens only with views whose partition has no tree. The
 top's clock script now leaves such a partition's clock pin as the tree built
-it and says so. We ran the stage on the placed top with both partitions'
+it and says so. The stage was run on the placed top with both partitions'
 placed fast views: the old script stopped there, the new one finished.
 
 Not checked

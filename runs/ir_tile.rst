@@ -35,7 +35,7 @@ and M2 rails. A clock buffer at (64.29, 31.59), beside the pins of
 Fix
 ---
 
-We changed only the grid in the tile's floorplan script.
+The fix changes only the grid in the tile's floorplan script.
 
 - Each SRAM gets a macro grid of its own: seven M5 pairs at a 1.2 um pitch,
   centred on the macro and at least 0.4 um from its edges, so that they
@@ -52,11 +52,11 @@ We changed only the grid in the tile's floorplan script.
   the SRAMs carried about 1,000 um of signal wire, so the new straps cost
   little.
 
-Before the rebuild we estimated each candidate grid on the routed tile with
+Before the rebuild, each candidate grid was estimated on the routed tile with
 OpenROAD's ``analyze_power_grid``, with the signal wires stripped and the
 sign-off's instance powers. Four M5 pairs of 0.408 um over each macro gave
-about the same drop as seven pairs of 0.12 um, and we kept the narrower
-straps. Note that the tile's supply pins also have M5 shapes where straps
+about the same drop as seven pairs of 0.12 um, and the narrower straps
+were kept. Note that the tile's supply pins also have M5 shapes where straps
 meet the die edge. The sign-off feeds the nets over M6 only, and an
 estimate that also fed them over those M5 shapes missed the drop at the
 edges.
@@ -67,8 +67,8 @@ Results
 The tile was rebuilt from synthesis to GDS with the new grid, and checked
 with ``signoff run --only power,ir,routing,slack``. The first rebuild had no
 edge pair yet. It passed at 0.509% (3.56 mV) on VDD and 0.441% (3.09 mV) on
-VSS, both worst at hold buffers in the north-west corner (0.24, 108.3), so we
-added the pair at the west edge and built again.
+VSS, both worst at hold buffers in the north-west corner (0.24, 108.3), so the
+pair at the west edge was added and the tile built again.
 
 ::
 

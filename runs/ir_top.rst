@@ -40,7 +40,7 @@ the drop.
 Fix
 ---
 
-We changed only the grid in the top's floorplan and setup scripts.
+The fix changes only the grid in the top's floorplan and setup scripts.
 
 - Bumps. Each rail has a 16 um pad every 43.2 um in x and in y, and the other
   rail's pads are offset by half a pitch in both directions. Neighbouring
@@ -120,16 +120,16 @@ which accounts for most of the added cells and power. Global routing
 started with more demand than the old layout (19,291 tracks over, against
 12,211), and its rip-up cleared it as before.
 
-We also built the same grid with the old 10.8 um M5 pitch. It passed at
+The same grid was also built with the old 10.8 um M5 pitch. It passed at
 0.75% on VDD (5.25 mV) and 0.91% on VSS (6.34 mV), worst in the result
 buffer's rows at the west end of the central channel, where they end at
 ``u_tile3``'s halo. That layout had 15,420 cells and +25.2 ps of setup
-slack. We kept the 5.4 um pitch for the margin.
+slack. The 5.4 um pitch was kept for the margin.
 
 Open items
 ----------
 
-- The tiles' current is not in this check. We ran the same analysis with
+- The tiles' current is not in this check. The same analysis was run with
   a ``macro_mw`` setting for the tile, in a copy of the configuration that
   was not kept. The results are in the table below, worst at ``u_tile2`` in
   every case. With 87.5 mW a tile on the new grid, one M6 to M7 via array
@@ -208,7 +208,7 @@ is, and all of it reaches the M7 vias over M6 at 1.3 ohm a micron.
   tiles' VDD pin rows, and the current reached the pads' columns sideways on
   M8.
 
-We split the drop by level with the static analysis of the floorplan and the
+The drop was split by level with the static analysis of the floorplan and the
 partitions' current alone, which gave the sign-off's worst figures to
 0.1 mV. Each level's resistance was raised by 10%, and the change in the
 worst tile's drop was scaled to the whole. The analysis feeds each net at
@@ -271,7 +271,7 @@ the M9 pieces under its pads, so the bump itself adds nothing.
 Fix
 ~~~
 
-We changed only the top's grid script, on partitions rebuilt from the
+The fix changes only the top's grid script, on partitions rebuilt from the
 current sources.
 
 - M7 over the tiles comes from the tiles' own grid. A VSS and VDD pair of

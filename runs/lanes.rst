@@ -2,7 +2,7 @@ Sizing by LANES
 ===============
 
 The plan estimated 72,000 cells a tile, 25,000 for the fit and 25,000 for the
-top's own logic, about 338,000 in all as placed. We synthesized the tile at
+top's own logic, about 338,000 in all as placed. The tile was synthesized at
 the slow corner at both ends of the accepted range of ``LANES`` and the other
 levels once, since ``LANES`` does not change them.
 

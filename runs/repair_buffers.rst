@@ -3,7 +3,7 @@ Repair buffers of the top
 
 The top synthesizes to 7,316 cells and ends routing with 15,390. Most of the
 difference is buffers that repair adds on nets into or among the
-partitions. We counted them by stage, by net and by region on the top
+partitions. They were counted by stage, by net and by region on the top
 rebuilt from the current partitions.
 
 Where they come from
@@ -99,7 +99,7 @@ registers already stand beside the partitions' pins, and the event pins
 stand within about 60 um of the ingress. Moving pins or the top's regions would not
 take any of these nets out of the channels, and every net there is among the
 partitions. The count therefore follows from the router's setting, not from
-the pins or the placement, and we changed neither.
+the pins or the placement, and neither was changed.
 
 With the same placement, leaving the router's crosstalk repair out of the repair
 at global route gave 7 buffers instead of 3,876. A whole layout run with the

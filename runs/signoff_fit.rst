@@ -44,6 +44,6 @@ deck so the sign-off traced the GDS's metal and vias to the cells' pins, and
 9,464 DRC markers lie in 8 rules that stock blocks also break and are not
 judged.
 
-A rebuild rewrote the fit's final files during this run (same DEF size); we
-did not check which version each check read, and a second run at the final
+A rebuild rewrote the fit's final files during this run (same DEF size). The
+version that each check read was not verified, and a second run at the final
 commit is still to be made.
