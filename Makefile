@@ -390,7 +390,7 @@ $(eval $(call handoff_sdc_rules,bct_eco,$(bct_DIR),bct,$(ECO_PARTITIONS)))
 
 # The ECO tile's folder also holds the stage's RTL patch, the cone patch that it applied and the
 # stage script.
-HANDOFF_ECO_FILES := $(sort $(wildcard eco/*.patch)) $(bct_tile_eco_DIR)/eco/patch.txt $(bct_tile_eco_DIR)/eco/patch.rpt \
+HANDOFF_ECO_FILES := eco/multiplicity.patch $(bct_tile_eco_DIR)/eco/patch.txt $(bct_tile_eco_DIR)/eco/patch.rpt \
   flow/tile/eco.tcl
 
 # $(1) revision, $(2) level, $(3) layout folder, $(4) view set, $(5) GDS, $(6) further files

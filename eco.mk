@@ -1,8 +1,8 @@
 # ECO REVISION
-# The frozen design's RTL stays as it is. The revision's RTL is a copy with the patches in eco/
-# applied in name order, so that make still rebuilds the base.
+# The frozen design's RTL stays as it is. The revision's RTL is a copy with its patch from eco/
+# applied, so that make still rebuilds the base. The metal revision's patch is metal.mk's.
 ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/multiplicity.patch
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_RTL_SOURCES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_SOURCES))
 

@@ -136,35 +136,6 @@ ECO revision adds it instead (see Revisions).
 
 A frame with no counted event is an empty frame.
 
-Revisions
-~~~~~~~~~
-
-The tracker ships in two revisions that differ only in the bank update. In
-the base revision every counted event adds 1 to its bin. In the ECO revision
-it adds its multiplicity (1, 2 or 3), and the count saturates at 255 as
-before. A slot with multiplicity 0 is empty in both and writes nothing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Base
-     - ECO
-   * - Counted event of multiplicity m
-     - count + 1
-     - count + m
-   * - Events on one bin in successive cycles
-     - each adds 1 to the count that the one before it wrote
-     - each adds its own m to the count that the one before it wrote
-   * - Count at 255, or a sum above 255
-     - 255
-     - 255, and it stays there
-
-A frame's result follows from its counts as in Frame processing, so the two
-revisions can give different scores and centers for the same events once a
-counted event has a multiplicity above 1. No register shows the revision:
-``ID`` reads the same in both, and only the results tell them apart.
-
 A frame takes its shift when the ingress starts it. A frame starts at its
 first slot, whether that slot holds an event or is empty: an empty slot after
 an end of frame starts the next frame. The ingress starts frame f, and takes
@@ -394,13 +365,20 @@ Reserved bits read 0.
    * - 0x00
      - ``ID``
      - R
-     - [31:16] 0xBC70, [15:8] revision 1, [3:0] ``LANES``
+     - [31:16] 0xBC70, [15:8] revision (1 in the base and ECO revisions, 2
+       in the metal revision), [3:0] ``LANES``
      - 
    * - 0x01
      - ``STATUS``
      - R
      - [0] event input up (SRAM clear done), [1] loop enabled in the
-       active set
+       active set, [2] shift clamped. Bit 2 is written by every loop update
+       (see De-scan loop) in the cycle in which the update is produced, that
+       is when its frame's result enters the result FIFO: 1 if the update
+       before clamping lay outside -512 to 511 in x or in y, else 0. It is
+       written whether the shift register takes the update then, later or
+       never. An empty frame leaves it. Bit 2 is in the metal revision only
+       and reads 0 in the base and ECO revisions
      - 0
    * - 0x02
      - ``COMMIT``
@@ -453,6 +431,57 @@ Reserved bits read 0.
 Registers 0x04 to 0x0B are the staging set and read back as written. The
 active set has the same reset values.
 
+Revisions
+---------
+
+The tracker ships in three revisions. The base revision is the frozen
+design, the ECO revision changes the bank update, and the metal revision adds
+a status flag and a new revision number to the base, built in the metal
+layers alone. Whatever this section does not name is the same in all three.
+
+In the ECO revision every counted event adds its multiplicity (1, 2 or 3) to
+its bin instead of 1, and the count saturates at 255 as before. A slot with
+multiplicity 0 is empty in every revision and writes nothing. A frame's
+result follows from its counts as in Frame processing, so the ECO revision
+can give other scores and centers than the base for the same events once a
+counted event has a multiplicity above 1. The base and ECO revisions read the
+same ``ID``, and only the results tell them apart.
+
+The metal revision updates the bins as the base does. Its ``ID`` reads
+revision 2, and ``STATUS[2]`` (shift clamped) shows whether the last loop
+update of the shift was clamped to -512 or 511 on either axis (see Register
+map). A shift that stands at a limit can be where the beam is, or a loop that
+has lost the beam, and ``SHIFT_NOW`` alone cannot tell the two apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Base
+     - ECO
+     - Metal
+   * - Counted event of multiplicity m
+     - count + 1
+     - count + m
+     - count + 1
+   * - Events on one bin in successive cycles
+     - each adds 1 to the count that the one before it wrote
+     - each adds its own m to the count that the one before it wrote
+     - as in the base
+   * - Count at 255, or a sum above 255
+     - 255
+     - 255, and it stays there
+     - 255
+   * - ``ID`` [15:8]
+     - 1
+     - 1
+     - 2
+   * - ``STATUS[2]``
+     - 0
+     - 0
+     - 1 from a clamped loop update to the next loop update that is not
+       clamped, or to a core reset
+
 Requests that meet on one resource
 ----------------------------------
 
@@ -469,7 +498,8 @@ Requests that meet on one resource
    * - Write to a staging register in the cycle of ``COMMIT``
      - Cannot happen: the register port does one access at a time.
    * - Committed shift and loop update in the same frame interval
-     - The committed shift wins for the next frame, as stated above.
+     - The committed shift wins for the next frame, as stated above. In the
+       metal revision the dropped update still writes ``STATUS[2]``.
    * - Loop update of frame n and the start of frame n+1 in one cycle
      - Frame n+1 takes the old value, and the update is written after it.
    * - Events on one bin in successive cycles
@@ -483,6 +513,11 @@ Requests that meet on one resource
      - See the register port.
    * - ``DROPPED`` read while events are dropped
      - The read returns the count of one cycle; the order is free.
+   * - ``STATUS`` read in the cycle in which ``STATUS[2]`` changes (metal
+       revision)
+     - The read returns the old or the new value. The order is free.
+   * - Loop update while the core reset is asserted (metal revision)
+     - ``STATUS[2]`` reads 0 after the reset, whatever the update wrote.
 
 Partition ports
 ---------------

@@ -343,7 +343,54 @@ bin in successive cycles therefore give the count before them plus both
 multiplicities, and a count that reaches 255 holds there.
 
 Nothing else changes: ports, registers, cycle budgets and the ``ID`` value
-are those of the base, so no register tells the revisions apart and only the
-counts, through the results, do. The reference model takes the revision as a
+are those of the base, so no register tells the ECO revision from the base
+and only the counts, through the results, do. The reference model takes the revision as a
 setting, and the testbench runs the ECO revision's cases with
 ``+revision=eco``.
+
+Metal revision
+--------------
+
+A user of release 1.2 would report the fault like this: when the de-scan loop
+drives the shift into its limit, the shift sits at -512 or 511 and nothing
+tells the user that the loop has lost the beam. The results go on with the
+clamped shift, and ``SHIFT_NOW`` reads the same whether the beam really lies
+at the limit or the loop wanted to go further.
+
+The metal revision adds ``STATUS[2]`` (shift clamped), which every loop update
+writes with whether its value before clamping lay outside -512 to 511 on
+either axis, and raises the ``ID`` revision field to 2. The interface
+specification gives the flag's exact rule. The bank update, the results and
+every port are those of the base, and the ECO revision keeps revision 1.
+
+We looked for the fix in the tile first, since it holds most of the logic,
+and chose the top for these reasons:
+
+- The tile's ports are frozen, and its outputs carry only flow control
+  (``ev_ready``, ``ctl_ready``) and the zone sums, so no status can leave it.
+- The tile's bounds hold. Candidate centers are signed and reach -21 to 148
+  (the reference plus or minus three steps of 7), which the lanes' distance
+  arithmetic covers. A tile's zone sum is at most 255 x 4,096 bins =
+  1,044,480, which fits in the 20-bit sums (2^20 = 1,048,576).
+- The clamp is decided at the top, in the result block's shift update, next
+  to the register block that reads status.
+
+The change is built in the metal and via layers alone, from the base
+layout's spare cells:
+
+- One spare scan flop holds the flag. It is clocked by the ungated
+  ``clk_core``, because a clock gate cannot be made from spares. Its enable
+  (the loop update) and its synchronous clear on the core reset are gates in
+  front of it.
+- The clamp condition compares the two top bits of each axis's update before
+  clamping (two XOR2 and an OR of them).
+- Bit 2 of the register read mux gets one more term.
+- The revision field is a constant in the read mux. Changing it from 1 to 2
+  moves the ``ID`` select term from bit 8 to bit 9.
+
+The RTL of the change is the patch ``eco/metal_revision.patch``, applied to a
+copy of the base RTL. Synthesis of the patched top gives one new register
+(``u_result.shift_clamped_q``) and eight cells that feed it alone, beside the
+clamp logic that the shift update already has, and leaves the size of the
+read mux cones of bits 2, 8 and 9 as it was. The testbench runs the metal
+revision's cases with ``+revision=metal``.
