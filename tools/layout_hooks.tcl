@@ -13,6 +13,13 @@ proc repair_extracted_timing {hold_margin extraction_rules drc_report} {
     -route_args [list -output_drc $drc_report]
 }
 
+# SETUP REPAIR ON EXTRACTED WIRES
+# The same rounds with -skip_hold, for a stage that must leave the hold ends of a frozen layout alone.
+proc repair_extracted_setup {extraction_rules drc_report} {
+  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc $drc_report]
+}
+
 # ROUTER MARKERS
 # laypnr's finish_route mends the markers left on the routed design and returns the count that
 # remains.
