@@ -361,32 +361,59 @@ $(eval $(call extraction_rules,$(bct_tile_eco_DIR),bct_tile))
 # CONSTRAINTS
 # Each mode's constraints as read on the routed level, written out with every object resolved, so
 # that they name the reference register of the port budgets themselves. A view set's own timing
-# views stand for its partitions.
+# views stand for its partitions. A later revision of a level is given the base revision's view set,
+# and its files are the base's hand-off files read on its own layout, so that its port budgets are
+# the base's and count from the same reference register.
 HANDOFF_MODES := func shift
 handoff_mode_sdc_func = $($(1)_SDC)
 handoff_mode_sdc_shift = $($(1)_SHIFT_SDC)
 handoff_sdc = $(BUILD)/$(1)/handoff/$(call view_level,$(1))_$(2).sdc
 
-# $(1) view set, $(2) layout folder, $(3) level, $(4) the view sets of its partitions
+# $(1) view set, $(2) layout folder, $(3) level, $(4) the view sets of its partitions, $(5) the view
+# set of the base revision
 define handoff_sdc_rules
 $(BUILD)/$(1)/stamps/handoff_sdc.stamp: private STAMP_SETTINGS = $(PNR_RUN) $(TECH_LEF) $(CELL_LEFS) \
   $$($(1)_VIEW_MACRO_LEFS) $$(call view_libs_$(1),slow) $$(call view_libs_$(1),fast)
 $(BUILD)/$(1)/stamps/handoff_sdc.stamp: $(2)/final/6_final.odb $(2)/final/6_final.spef flow/handoff_sdc.tcl \
   $($(3)_FLOW)/setup.tcl $($(3)_SDC) $($(3)_SHIFT_SDC) $(foreach partition,$(4),$(call view_lef,$(partition)) \
-  $(call view_lib,$(partition),slow) $(call view_lib,$(partition),fast))
+  $(call view_lib,$(partition),slow) $(call view_lib,$(partition),fast)) \
+  $(if $(5),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(5),$(mode))))
 
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode))) &: $(BUILD)/$(1)/stamps/handoff_sdc.stamp
 	mkdir -p $$(@D)
 	$(foreach mode,$(HANDOFF_MODES),LEVEL_DIR=$(2) LEVEL_FLOW=$($(3)_FLOW) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  MACRO_LEFS="$$($(1)_VIEW_MACRO_LEFS)" SLOW_LIBS="$$(call view_libs_$(1),slow)" \
 	  FAST_LIBS="$$(call view_libs_$(1),fast)" MODE_SDC=$$(call handoff_mode_sdc_$(mode),$(3)) \
+	  $(if $(5),BUDGET_SDC=$(call handoff_sdc,$(5),$(mode))) \
 	  HANDOFF_SDC=$$(call handoff_sdc,$(1),$(mode)) $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $$(@D)/$(mode)_sdc.log;)
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call handoff_sdc_rules,$(partition),$($(partition)_DIR),$(partition),)))
 $(eval $(call handoff_sdc_rules,bct,$(bct_DIR),bct,$(PARTITIONS)))
-$(eval $(call handoff_sdc_rules,bct_tile_eco,$(bct_tile_eco_DIR),bct_tile,))
-$(eval $(call handoff_sdc_rules,bct_eco,$(bct_DIR),bct,$(ECO_PARTITIONS)))
+$(eval $(call handoff_sdc_rules,bct_tile_eco,$(bct_tile_eco_DIR),bct_tile,,bct_tile))
+$(eval $(call handoff_sdc_rules,bct_eco,$(bct_DIR),bct,$(ECO_PARTITIONS),bct))
+
+# PORT BUDGETS BETWEEN REVISIONS
+# The port constraints of a later revision's hand-off files, reference registers included, must
+# equal the base's in every mode.
+# $(1) view set of the revision, $(2) view set of the base revision
+define budget_rules
+$(BUILD)/$(1)/stamps/port_budgets.stamp: $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(2),$(mode)) \
+  $(call handoff_sdc,$(1),$(mode))) scripts/compare_budgets.py
+$(BUILD)/$(1)/handoff/port_budgets.txt: $(BUILD)/$(1)/stamps/port_budgets.stamp
+	mkdir -p $$(@D)
+	rm -f $$@.new
+	$(foreach mode,$(HANDOFF_MODES),python3 scripts/compare_budgets.py $(call handoff_sdc,$(2),$(mode)) \
+	  $(call handoff_sdc,$(1),$(mode)) | tee -a $$@.new;)
+	mv $$@.new $$@
+endef
+
+BUDGET_REVISIONS := bct_tile_eco:bct_tile bct_eco:bct
+$(foreach pair,$(BUDGET_REVISIONS),$(eval $(call budget_rules,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+BUDGET_REPORTS := $(foreach pair,$(BUDGET_REVISIONS),$(BUILD)/$(word 1,$(subst :, ,$(pair)))/handoff/port_budgets.txt)
+
+.PHONY: port-budgets
+port-budgets: $(BUDGET_REPORTS)
 
 # The ECO tile's folder also holds the stage's RTL patch, the cone patch that it applied and the
 # stage script.
@@ -426,7 +453,8 @@ handoff: routed
 	$(MAKE) bct_tile_eco-gds
 	$(MAKE) handoff-views
 
-handoff-views: $(foreach revision,base eco,$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/manifest.txt))
+handoff-views: $(foreach revision,base eco,$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/manifest.txt)) \
+  $(BUDGET_REPORTS)
 
 # CONTINUOUS INTEGRATION
 # The bench with its mutants, then every level through routing, each level held to its placed
@@ -447,7 +475,7 @@ ci: ci-cases ci-bench
 	$(MAKE) checks
 	$(MAKE) checks-routed
 	$(MAKE) routed-eco
-	$(MAKE) bct_tile_eco-equiv bct_tile_eco-stages $(ECO_BUDGET_CHECK)
+	$(MAKE) bct_tile_eco-equiv bct_tile_eco-stages $(ECO_BUDGET_CHECK) port-budgets
 
 # The committed cases must be what the generator writes from the reference model.
 ci-cases:

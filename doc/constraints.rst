@@ -72,7 +72,23 @@ Port budgets
 
 Port delays count from the mean clock arrival at the level's registers
 (``at_mean_arrival`` from the sign-off's ``sdc.tcl``), so they stay right
-once the tree is built. Every ``-min`` delay is 0.
+once the tree is built. The mean is resolved to one reference register, the
+one whose clock pin lies nearest it at both corners, and the hand-off SDC
+names that register's clock pin in every port delay. Every ``-min`` delay
+is 0.
+
+A partition's port budgets are its contract with the top, so every revision
+of a level keeps the base revision's reference register. It is resolved
+once, on the base's routed layout. A later revision (the functional ECO
+tile, or a metal revision) writes its hand-off SDC from the base's hand-off
+SDC read on its own layout, which works because the clock tree and the
+base's registers are frozen and the pin exists unchanged. New flops move the
+mean by a fraction of a picosecond, and resolving it again would name
+another register. ``make port-budgets`` compares the port constraints of
+both revisions' hand-off SDCs, reference pins included, and fails on any
+difference. The sign-off still resolves the mean of the layout that it
+reads, so its port paths can count from a register that lies slightly off
+the base's reference.
 
 .. list-table::
    :header-rows: 1

@@ -27,6 +27,13 @@ read_spef -corner fast $stage.spef
 # CONSTRAINTS
 # The level's constraints are read as the sign-off reads them on the routed level, and written out
 # with every object and reference register resolved, so that the file needs no procedure of ours.
+# A later revision of a level reads the base revision's hand-off file instead. Its port budgets then
+# count from the base's reference register, which every revision keeps because the clock tree and
+# the base's registers are frozen, rather than from the register nearest its own mean arrival.
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+if {[info exists ::env(BUDGET_SDC)]} {
+  read_sdc $::env(BUDGET_SDC)
+} else {
+  read_sdc $::env(MODE_SDC)
+}
 write_sdc -no_timestamp $::env(HANDOFF_SDC)

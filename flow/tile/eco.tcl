@@ -248,10 +248,8 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/5_2_detai
 }
 
 # TIMING REPAIR
-# Only where the extracted layout misses setup or hold in a scene. Every cell of the base is then
-# kept by dont_touch and locked in place, so that only the new cells are sized, buffered or moved.
-# Where hold is met, the hold margin sits just under zero, so that the repair leaves the narrow hold
-# ends of the base alone rather than padding them.
+# Setup only, and only where the extracted layout misses it. Every cell of the base is then kept by
+# dont_touch and locked in place, so that only the new cells are sized, buffered or moved.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(LEVEL_DIR)/route/5_2_detail.spef
 read_spef $::env(LEVEL_DIR)/route/5_2_detail.spef
@@ -266,13 +264,12 @@ foreach scene_name {slow fast slow_shift fast_shift} {
 }
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [dict get $worst max]] \
   [sta::time_sta_ui [dict get $worst min]]]
-if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
+if {[dict get $worst max] < 0} {
   foreach inst $frozen {
     $inst setDoNotTouch 1
     $inst setPlacementStatus LOCKED
   }
-  set hold_margin [expr {[dict get $worst min] < 0 ? 5 : -0.01}]
-  repair_extracted_timing $hold_margin $extraction_rules $reports/5_2_detail.drc.rpt
+  repair_extracted_setup $extraction_rules $reports/5_2_detail.drc.rpt
   foreach inst $frozen {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED
@@ -281,8 +278,31 @@ if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
 set markers [finish_routes]
 
 save_stage route/5_2_detail
+
+# HOLD CHECK
+# The stage repairs no hold. Hold repair would pad the base's narrow hold ends and move frozen
+# cells, and a margin set below zero to keep it away would only hide the choice, so a hold miss at
+# the fast corner in either mode stops the stage instead. The check extracts the saved layout
+# again, after the router's last mends, because extraction drops the router's patches from the
+# database.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(LEVEL_DIR)/route/5_2_detail.spef
+read_spef $::env(LEVEL_DIR)/route/5_2_detail.spef
 report_stage 5_2_detail
 report_corners 5_2_detail
 set report [open $reports/5_2_detail.txt a]
 puts $report [format "%-22s %d" router_markers $markers]
 close $report
+
+set misses {}
+foreach scene_name {fast fast_shift} {
+  set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene_name] min]]
+  puts [format "eco: hold %.1f ps in %s" $slack $scene_name]
+  if {$slack < 0} {
+    lappend misses $scene_name
+  }
+}
+if {[llength $misses] > 0} {
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded
+  error "eco: hold fails in [join $misses {, }] after the stage, which repairs no hold"
+}
