@@ -66,9 +66,12 @@ usable but moves the notch and the bump pattern, and has not been checked.
 Pins
 ----
 
-The event pins are fixed by the floorplan on the notch's two inner edges, and
-the result pins on the west edge. Everything else is on the south edge, where
-the pin placer spreads the pins after the first placement.
+Every pin is placed and fixed by the floorplan from the pin plan of the
+specification (section Pin plan), before any placement. The event pins are on
+the notch's two inner edges, the result pins on the west edge and everything
+else on the south edge. A new placement of the top leaves every pin where it
+is (record "Pins fixed from the pin plan"), so the places below change only
+with the plan itself or with the partitions' own scan pins.
 
 .. list-table::
    :header-rows: 1
@@ -100,12 +103,26 @@ the pin placer spreads the pins after the first placement.
      - 0.48
      - y = 104.99 to 136.19 um, centred on the central channel
    * - south (y = 0)
-     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``,
-       ``scan_en``, ``reg_*``, ``scan_in[37:0]``, ``scan_out[37:0]``
-     - 156
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``, from west to east
+     - 11
      - M5
-     - 0.096 at the least
-     - placed by the pin placer, see below
+     - 0.48, 0.096 at the least
+     - x = 166.38 to 171.18 um
+   * - south (y = 0)
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, from west to east, buses from bit 0
+     - 77
+     - M5
+     - 0.384, 0.096 at the least
+     - x = 178.09 to 207.28 um
+   * - south (y = 0)
+     - ``scan_in[37:4]``, ``scan_out[37:4]``, below their partitions
+     - 68
+     - M5
+     - 0.48, 0.096 at the least
+     - see below
 
 Every pin snaps to a track of its layer. The west and south pins are
 0.084 um long and end on the die edge. The notch pins are shorter
@@ -116,14 +133,39 @@ it. The counting block's wires must therefore cross the notch edge by about
 connect to nothing inside, and their pins carry a second shape that extends
 them inward to the default length.
 
-The south pins are not fixed. In the routed top of the record "Abstracts of
-the levels", ``clk_core`` is at x = 151.9 um, ``scan_en`` at 152.0 um,
-``rst_core_n`` at 165.7 um, ``rst_reg_n`` at 181.7 um and ``clk_reg``
-at 187.5 um, and the register port fills x = 171.6 to 213.5 um. The scan pins
-are spread along the edge near the partitions whose chains they carry. The
-pin placer can move a south pin by a few tracks whenever the top is placed
-again, so the places must be taken from the hand-off LEF of the revision in
-use.
+A pin that would meet a supply strap of its layer, or lie within two tracks
+of another pin, takes the next free track east, which is why some pitches
+are uneven. Each partition's chains stand in line with that partition's own
+scan pins, so a tile's ``scan_out`` group follows 5.28 um east of its
+``scan_in`` group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Partition
+     - ``scan_in`` (x, um)
+     - ``scan_out`` (x, um)
+   * - 4 to 11
+     - ``u_tile0``
+     - 82.57 to 85.93
+     - 87.85 to 91.21
+   * - 12 to 19
+     - ``u_tile1``
+     - 246.35 to 249.71
+     - 251.63 to 254.99
+   * - 20 to 27
+     - ``u_tile2``
+     - 410.17 to 413.53
+     - 415.45 to 418.81
+   * - 28 to 35
+     - ``u_tile3``
+     - 82.67 to 86.03
+     - 87.95 to 91.31
+   * - 36 and 37
+     - ``u_fit``
+     - 175.45, 175.84
+     - 176.22, 176.60
 
 The scan ports carry 38 chains: bits 0 to 2 are the top's own on
 ``clk_core``, bit 3 its own chain on ``clk_reg``, bits 4 to 35 the tiles'

@@ -248,6 +248,145 @@ pin edge. The accumulate channels are kept below 60% density for the ECO.
 Fit. Zone-sum inputs on the edge that faces the tiles, ``ctr_*`` toward the
 result registers.
 
+Pin plan
+~~~~~~~~
+
+Every signal pin of every level is placed by the floorplan, after the power
+grid and before any placement, and is fixed there. Placement never moves a
+pin, so the abstract that the top and chip integration build on stays the
+same when a level is placed again (record "Pins fixed from the pin plan"). The plan stands in
+the PINS section of each level's setup file as rows of edge, layer, anchor,
+pitch and ports in order. Buses run from bit 0 west to east or south to
+north. A group starts at its anchor, and each pin takes the first track of
+its layer at or past its place that keeps 0.072 um from the supply straps of
+that layer and two tracks from every pin placed before it. Pins are 0.084 um
+long and end on the die edge, except the notch pins described in the
+integration notes.
+
+Tile. Every signal pin is on the north edge in M5, the edge that faces the
+top's central channel. Because ``u_tile3`` is mirrored about the x axis, the
+order from west to east is the same in all four tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Ports in order
+     - Place
+     - Pitch (um)
+     - Reason
+   * - Events
+     - ``ev_valid``, ``ev_ready``, ``ev_mark``, ``ev_row``, ``ev_col``,
+       ``ev_mult``
+     - from 0.96 um
+     - 0.192
+     - The top's event pipe of each tile stands at the tile's west corner.
+   * - Control and configuration
+     - ``ctl_swap``, ``ctl_ready``, ``cfg_tile_id``, ``cfg_step``,
+       ``cfg_ref_x``, ``cfg_ref_y``, ``cfg_threshold``
+     - from 13.44 um
+     - 0.384
+     - The top's control pipe shares the event pipe's region, east of it.
+   * - Clock, reset and scan
+     - ``scan_in``, ``rst_n``, ``clk_core``, ``scan_en``, ``scan_out``
+     - centred, ``clk_core`` at 76.96 um
+     - 0.48
+     - The tile's own clock tree starts in the middle of the tile.
+   * - Zone sums
+     - ``zs_valid``, ``zs_first``, ``zs_last``, ``zs_sum``
+     - last pin 0.96 um from the east corner
+     - 0.96
+     - The top's zone-sum pipes gather below the fit, east of ``u_tile0``
+       and ``u_tile3``.
+
+Fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and layer
+     - Ports in order
+     - Place
+     - Pitch (um)
+     - Reason
+   * - south, M5
+     - ``clk_core``, ``scan_en``, ``scan_in``, ``scan_out``
+     - from 0.96 um
+     - 0.384
+     - Above the channel between ``u_tile0`` and ``u_tile1``, which brings
+       them from the top's south edge.
+   * - south, M5
+     - ``zs0_*``, ``zs3_*``, ``zs1_*``, ``zs2_*``, each as ``valid``,
+       ``first``, ``last``, ``sum``
+     - from 3.84 um
+     - 0.384
+     - ``u_tile0`` and ``u_tile3`` send their sums from the west,
+       ``u_tile1`` and ``u_tile2`` from the east, so no bus crosses another.
+   * - west, M4
+     - ``ctr_valid``, ``ctr_edge``, ``ctr_dx``, ``ctr_dy``, ``ctr_score``
+     - from 0.96 um above the south corner
+     - 0.384
+     - The center runs west along the central channel to the result
+       registers.
+   * - east, M4
+     - ``rst_n``, ``ctl_idle``, ``cfg_step``, ``cfg_weight``
+     - centred
+     - 0.384
+     - The frame configuration comes from the top's own logic east of the
+       fit.
+
+Top. The notch and west pins were placed by rule before, and they keep
+their places. The south edge carries three groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and layer
+     - Ports in order
+     - Place
+     - Pitch (um)
+     - Reason
+   * - notch, vertical edge, M4
+     - ``ev_ready``, ``ev_valid``, ``ev_data[0]`` to ``ev_data[62]``
+     - from 2.0 um above the inner corner
+     - 0.96
+     - The counting block sits in the notch.
+   * - notch, horizontal edge, M5
+     - ``ev_data[63]`` to ``ev_data[127]``
+     - from 2.0 um east of the inner corner
+     - 0.96
+     - As above.
+   * - west, M4
+     - ``res_ready``, ``res_valid``, ``res_data``
+     - centred on the central channel
+     - 0.48
+     - The link framer is across the die to the west.
+   * - south, M5
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
+     - from 166.37 um
+     - 0.48
+     - The mouth of the channel between ``u_tile0`` and ``u_tile1``, which
+       leads north to the central channel and the control at the notch.
+   * - south, M5
+     - ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - from 178.08 um
+     - 0.384
+     - Below the register port's ``clk_reg`` logic, east of that channel.
+   * - south, M5
+     - ``scan_in[4]`` to ``scan_in[37]``, ``scan_out[4]`` to
+       ``scan_out[37]``
+     - each in line with the partition pin that it reaches
+     - 
+     - Each chain's wire runs straight north to its partition. The chains of
+       ``u_tile3`` meet those of ``u_tile0`` and take the next free tracks.
+
+The floorplan fails when a port is left out of the plan or finds no free
+track, and the first placement stage fails again when any pin is not fixed.
+The floorplan check holds every pin to the side that its port pattern
+names.
+
 Sizes
 ~~~~~
 

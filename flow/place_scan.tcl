@@ -8,7 +8,7 @@ open_stage floorplan/2_floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST PLACEMENT
-# Only for the chain order and the pin places; the timed placement follows in the next stage.
+# Only for the chain order; the timed placement follows in the next stage.
 global_placement -skip_io -density $place_density
 
 # SCAN CHAINS
@@ -28,40 +28,8 @@ set stitched [scan_stitch $scan_chains scan_in scan_out $scan_max_flops $scan_no
 puts "scan: $stitched chains stitched"
 
 # PINS
-# All pins go to one edge, or each to the side of the first pattern in pin_sides that it matches.
-# Pins that the floorplan has fixed stay as they are.
-if {![info exists pin_sides]} {
-  set pin_sides [list * $pin_edge]
-}
-set sides [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} {
-    continue
-  }
-  if {[$bterm getFirstPinPlacementStatus] eq "FIXED"} {
-    continue
-  }
-  set name [$bterm getName]
-  set side ""
-  foreach {pattern edge} $pin_sides {
-    if {[string match $pattern $name]} {
-      set side $edge
-      break
-    }
-  }
-  if {$side eq ""} {
-    error "no pin side for $name"
-  }
-  dict lappend sides $side $name
-}
-dict for {side ports} $sides {
-  if {$side eq "notch"} {
-    place_notch_pins $ports $pin_layer_horizontal $pin_layer_vertical $notch_pin_pitch $notch_pin_start
-  } else {
-    set_io_pin_constraint -pin_names $ports -region $side:*
-  }
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# The floorplan places every pin from the level's pin plan, so none may be left to this stage.
+check_pins_placed
 
 estimate_parasitics -placement
 save_stage place/3_1_scan

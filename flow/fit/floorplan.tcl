@@ -1,5 +1,6 @@
 source flow/lib/design.tcl
 source flow/lib/outline.tcl
+source flow/lib/pins.tcl
 source flow/lib/scan.tcl
 source flow/lib/reports.tcl
 source $::env(LEVEL_FLOW)/setup.tcl
@@ -49,6 +50,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 pdngen
+
+# PINS
+# After the grid, so that the pins keep clear of its straps.
+place_pin_plan $pin_plan
+check_pins_placed
 
 # SCAN FLOPS
 set replaced [scan_replace $scan_enable]

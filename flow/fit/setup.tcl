@@ -14,10 +14,20 @@ set pin_layer_horizontal M4
 set top_signal_layer M5
 
 # PINS
-# The zone sums come up from the channel that all tile pin edges face, the centre goes west toward
-# the result registers, and the frame configuration comes from the top's own logic to the east.
-# Each port takes the side of the first pattern that matches it.
+# The zone sums face the central channel on the south edge. u_tile0 and u_tile3 send theirs from the
+# west and u_tile1 and u_tile2 from the east, so the four groups stand in that order and no bus
+# crosses another. The clock and scan pins sit at the west corner, above the channel between
+# u_tile0 and u_tile1 that brings them from the south edge. The centre leaves west along the channel
+# toward the result registers, from the south corner. The configuration comes from the top's own
+# logic to the east, centred on that edge.
 set pin_sides {zs* bottom clk_core bottom scan_* bottom ctr_* left cfg_* right ctl_* right rst_n right}
+set pin_plan {
+  {bottom M5 low    0.96 0.384 {clk_core scan_en scan_in scan_out}}
+  {bottom M5 low    3.84 0.384 {zs0_valid zs0_first zs0_last zs0_sum zs3_valid zs3_first zs3_last zs3_sum
+                               zs1_valid zs1_first zs1_last zs1_sum zs2_valid zs2_first zs2_last zs2_sum}}
+  {left   M4 low    0.96 0.384 {ctr_valid ctr_edge ctr_dx ctr_dy ctr_score}}
+  {right  M4 middle 0.0  0.384 {rst_n ctl_idle cfg_step cfg_weight}}
+}
 
 # POWER
 set power_pin_layer M5

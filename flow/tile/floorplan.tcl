@@ -1,4 +1,5 @@
 source flow/lib/design.tcl
+source flow/lib/pins.tcl
 source flow/lib/scan.tcl
 source flow/lib/reports.tcl
 source $::env(LEVEL_FLOW)/setup.tcl
@@ -162,6 +163,11 @@ foreach name {VDD VSS} {
     }
   }
 }
+
+# PINS
+# After the grid, so that the pins keep clear of its straps.
+place_pin_plan $pin_plan
+check_pins_placed
 
 # SCAN FLOPS
 set replaced [scan_replace $scan_enable]

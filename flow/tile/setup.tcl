@@ -11,7 +11,6 @@ set accumulate_channel 18.0                    ;# between A_k and B_k, pins faci
 set plain_channel 5.0                          ;# between pairs, backs facing
 set macro_halo 1.0
 set accumulate_density 55                      ;# percent, kept under 60 for the ECO
-set pin_edge top
 
 # LAYERS
 set signal_layers M2-M6
@@ -19,6 +18,20 @@ set clock_layers M4-M6
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set top_signal_layer M6
+
+# PINS
+# Every signal pin is on the edge that faces the top's central channel. West to east, the groups
+# follow the top's channel registers that meet them. The event and control pipes stand at the tile's
+# west corner, so the events come first and the swap and configuration next. The clock, reset and
+# scan pins take the middle, where the tile's own clock tree starts. The zone sums end at the east
+# corner, toward the fit's inputs at the notch.
+set pin_edge top
+set pin_plan {
+  {top M5 low    0.96  0.192 {ev_valid ev_ready ev_mark ev_row ev_col ev_mult}}
+  {top M5 low    13.44 0.384 {ctl_swap ctl_ready cfg_tile_id cfg_step cfg_ref_x cfg_ref_y cfg_threshold}}
+  {top M5 middle 0.0   0.48  {scan_in rst_n clk_core scan_en scan_out}}
+  {top M5 high   0.96  0.96  {zs_valid zs_first zs_last zs_sum}}
+}
 
 # POWER
 set power_pin_layer M6

@@ -133,12 +133,26 @@ foreach bterm [$block getBTerms] {
 set first [expr {$central_middle - ([llength $result_ports] - 1) * $result_pin_pitch / 2.0}]
 place_pin_row $result_ports $pin_layer_horizontal $pin_depth $first 0 $result_pin_pitch
 
+# NOTCH PINS
+set event_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match ev_* [$bterm getName]]} {
+    lappend event_ports [$bterm getName]
+  }
+}
+place_notch_pins $event_ports $pin_layer_horizontal $pin_layer_vertical $notch_pin_pitch $notch_pin_start
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # POWER GRID AND BUMPS
 source $::env(LEVEL_FLOW)/grid.tcl
+
+# SOUTH PINS
+# After the grid, so that the pins keep clear of its straps.
+place_pin_plan $pin_plan
+check_pins_placed
 
 # SCAN FLOPS
 set replaced [scan_replace $scan_enable]

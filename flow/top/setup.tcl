@@ -38,6 +38,18 @@ set notch_pin_pitch 0.96
 set notch_pin_start 2.0                        ;# from the notch's inner corner
 set result_pin_pitch 0.48                      ;# centred on the central channel
 
+# The core's clock, reset and scan enable, with the top's own chains, stand at the mouth of the
+# channel between u_tile0 and u_tile1 (x = 163.8 to 173.7 um), which leads north to the central
+# channel and the core's control at the notch. The register port follows east of it, under its
+# clk_reg logic. Each partition's chains stand in line with that partition's own scan pins, so that
+# their wires run straight north. Those of u_tile3 meet those of u_tile0 and take the next free tracks.
+set pin_plan {
+  {bottom M5 low       166.37 0.48  {clk_core rst_core_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                     scan_out[0] scan_out[1] scan_out[2] scan_out[3]}}
+  {bottom M5 low       178.08 0.384 {clk_reg rst_reg_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}}
+  {bottom M5 partition 0.0    0.0   {scan_in scan_out}}
+}
+
 # POWER
 set power_pin_layer M9
 
