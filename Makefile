@@ -489,6 +489,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/bct_fit.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_fit.ci
 	$(MAKE) eco-rtl
 	$(SIGNOFF) run signoff/bct_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_eco.ci
+	$(MAKE) metal-bench-base
 
 # STAGE FIGURES AND EARLY SIGN-OFF
 # The ECO tile has no placed stage of its own, so only its final figures are held.

@@ -291,3 +291,37 @@ checks-routed: flat-timing port-skew
 flat-timing-eco: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eco_FLAT_DIR)/$(corner)_$(mode)/pass))
 port-skew-eco: $(foreach corner,$(FLAT_CORNERS),$(eco_FLAT_DIR)/skew_$(corner)/pass)
 checks-routed-eco: flat-timing-eco port-skew-eco
+
+# METAL REVISION'S RUN ON THE BASE
+# The metal revision's own run must fail on the base RTL, and only on its ID and STATUS reads, which
+# the revision changes. A build error, a crash, any other mismatch and a pass all fail the check.
+# METAL_BENCH_SOURCES can name another RTL copy, on which the check must then fail.
+METAL_BENCH_DIR := $(CHECKS_DIR)/metal_bench_base
+METAL_BENCH_SOURCES ?= $(RTL_SOURCES)
+METAL_BENCH_MODELS := $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) $(SRAM_MODEL)
+METAL_BENCH_RUN := --timescale 1ns/1ps +revision=metal +test=clamp_status +period_ns=0.7407
+METAL_BENCH_MISMATCH := ^BENCH FAIL (read of|write to) 0[01] (gave|returned) [0-9a-f]{8},
+
+$(CHECKS_DIR)/stamps/metal_bench_base.stamp: private STAMP_SETTINGS = $(SIM_RUN) $(METAL_BENCH_RUN) \
+  $(METAL_BENCH_SOURCES)
+$(CHECKS_DIR)/stamps/metal_bench_base.stamp: $(METAL_BENCH_SOURCES) $(METAL_BENCH_MODELS) tb/bct_tb.sv \
+  tests/cases/metal/clamp_status.hex
+$(METAL_BENCH_DIR)/pass: $(CHECKS_DIR)/stamps/metal_bench_base.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	printf '%s\n' $(METAL_BENCH_SOURCES) $(METAL_BENCH_MODELS) tb/bct_tb.sv > $(@D)/bench.f
+	status=0; $(call sim_bench,$(@D)/bench.f,bct_tb,$(METAL_BENCH_RUN)) > $(@D)/run.log 2>&1 || status=$$?; \
+	grep '^BENCH' $(@D)/run.log | head -n 12; \
+	mismatches=$$(grep -cE '$(METAL_BENCH_MISMATCH)' $(@D)/run.log || true); \
+	others=$$(grep '^BENCH FAIL' $(@D)/run.log \
+	  | grep -cvE '$(METAL_BENCH_MISMATCH)|^BENCH FAIL [0-9]+ errors$$' || true); \
+	verdict=$$(grep '^BENCH' $(@D)/run.log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ $$mismatches -eq 0 ] || [ $$others -ne 0 ] || \
+	  ! echo "$$verdict" | grep -qE '^BENCH FAIL [0-9]+ errors$$'; then \
+	  echo "FAIL metal bench on the base: exit $$status, $$mismatches ID or STATUS mismatches, $$others others"; \
+	  exit 1; fi; \
+	echo "PASS metal bench on the base: $$mismatches mismatches, all on ID or STATUS"
+	touch $@
+
+.PHONY: metal-bench-base
+metal-bench-base: $(METAL_BENCH_DIR)/pass

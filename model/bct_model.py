@@ -18,10 +18,13 @@ FRAME_MASK = 0xFFFF
 EOF_BIT = 1 << 20
 
 # REVISIONS
-# The base adds 1 per counted event, the ECO revision the event's multiplicity.
+# The base adds 1 per counted event, the ECO revision the event's multiplicity. The metal
+# revision counts as the base does, and adds the shift clamped flag to STATUS.
 BASE = "base"
 ECO = "eco"
-REVISIONS = (BASE, ECO)
+METAL = "metal"
+REVISIONS = (BASE, ECO, METAL)
+REVISION_NUMBER = {BASE: 1, ECO: 1, METAL: 2}
 
 # REGISTER ADDRESSES
 REG_ID = 0x00
@@ -38,6 +41,14 @@ REG_FRAMES = 0x0E
 
 GRID_MASK = 0x807F7F07
 SHIFT_MASK = 0x03FF03FF
+
+STATUS_UP = 1 << 0
+STATUS_LOOP = 1 << 1
+STATUS_CLAMPED = 1 << 2
+
+
+def id_value(revision, lanes=8):
+    return 0xBC700000 | (REVISION_NUMBER[revision] << 8) | lanes
 
 
 def clamp(value, low, high):
@@ -237,6 +248,11 @@ def loop_update(shift, displacement):
     return tuple(clamp(s + (d + 8) // 16, SHIFT_MIN, SHIFT_MAX) for s, d in zip(shift, displacement))
 
 
+def update_clamped(shift, displacement):
+    """Whether the unclamped loop update leaves the shift range on either axis."""
+    return any(not SHIFT_MIN <= s + (d + 8) // 16 <= SHIFT_MAX for s, d in zip(shift, displacement))
+
+
 # FRAME SEQUENCE
 
 @dataclass
@@ -256,6 +272,7 @@ class Trace:
     results: list = field(default_factory=list)
     shifts: list = field(default_factory=list)
     updates: list = field(default_factory=list)
+    clamped: list = field(default_factory=list)
     configs: list = field(default_factory=list)
     dropped_updates: set = field(default_factory=set)
 
@@ -297,13 +314,27 @@ def run_frames(frames, commits, choice, cache, initial_shift=(0, 0), initial_con
         shift = register
         result = cache.result(number, id(slots), slots, shift, config)
         update = None
+        clamped = None
         if not result.empty and config.loop:
             update = loop_update(shift, result.displacement)
+            clamped = update_clamped(shift, result.displacement)
         trace.results.append(result)
         trace.shifts.append(shift)
         trace.updates.append(update)
+        trace.clamped.append(clamped)
         trace.configs.append(config)
     return trace
+
+
+def clamp_flag(trace, frames_done):
+    """STATUS[2] of the metal revision once the frames before frames_done have their
+    results. It is the clamp of the last loop update produced, whether the shift
+    register took that update or a commit dropped it. Empty frames leave it, and
+    every epoch starts from a core reset, which clears it."""
+    for clamped in reversed(trace.clamped[:frames_done]):
+        if clamped is not None:
+            return clamped
+    return False
 
 
 def shift_register_values(trace, frames_done, commits, choice, commits_issued, initial_shift=(0, 0)):

@@ -120,7 +120,7 @@ module bct_tb;
   // RUN STATE
   logic [31:0] image [IMAGE_WORDS];
   string test_name = "workload";
-  string revision = "base";                              // base, or eco for the ECO revision's cases
+  string revision = "base";                              // base, eco or metal, which picks the folder of cases
   int errors = 0;
   bit finishing = 1'b0;
   bit verbose = 1'b0;
@@ -1201,8 +1201,8 @@ module bct_tb;
     verbose = $test$plusargs("verbose");
     if (revision == "base") begin
       path = {"tests/cases/", test_name, ".hex"};
-    end else if (revision == "eco") begin
-      path = {"tests/cases/eco/", test_name, ".hex"};
+    end else if (revision == "eco" || revision == "metal") begin
+      path = {"tests/cases/", revision, "/", test_name, ".hex"};
     end else begin
       fail($sformatf("unknown revision %s", revision));
       finish_run();

@@ -61,11 +61,13 @@ READY_RANDOM = 2
 FIGURE_FRAME_CYCLES = 1
 FIGURE_SHIFT_LATENCY = 2
 
-ID_VALUE = 0xBC700100 | 8
+LANES = 8
 
 
 class Epoch:
-    def __init__(self):
+    def __init__(self, revision=model.BASE):
+        self.revision = revision
+        self.id_value = model.id_value(revision, LANES)
         self.frames = []
         self.event_words = []
         self.register_words = []
@@ -176,7 +178,7 @@ class Epoch:
         config = self.staging if config is None else config
         shift = self.staging_shift if shift is None else shift
         if address == model.REG_ID:
-            return ID_VALUE
+            return self.id_value
         if address == model.REG_SHIFT:
             return model.shift_word(shift)
         if model.REG_THRESHOLD01 <= address <= model.REG_GRID:
@@ -306,8 +308,21 @@ class Epoch:
         self.wait_drain()
         return hold
 
-    def status(self):
-        self.read_value(model.REG_STATUS, 1 | (int(self.active.loop) << 1))
+    def status_spec(self, low=None, high=None):
+        """STATUS as read now. In the metal revision its clamp flag may be that of any
+        frame count from low to high, by default from the results known to the frames
+        that have ended."""
+        bits = model.STATUS_UP | (model.STATUS_LOOP if self.active.loop else 0)
+        if self.revision != model.METAL:
+            return ("value", bits)
+        if low is None:
+            low = self.results_known
+        if high is None:
+            high = self.frames_ended if self.hold_frames is None else self.hold_frames
+        return ("status", bits, low, high)
+
+    def status(self, low=None, high=None):
+        self.read(model.REG_STATUS, self.status_spec(low, high))
 
     def check_counters(self):
         """Counter reads at a quiet point."""
@@ -355,6 +370,11 @@ class Epoch:
                 elif spec[0] == "shift_now":
                     lazy, eager = model.shift_register_values(trace, spec[1], self.commits, choice, spec[2])
                     reads.append((model.shift_word(lazy), model.shift_word(eager)))
+                elif spec[0] == "status":
+                    _, bits, low, high = spec
+                    flags = {model.clamp_flag(trace, frames) for frames in range(low, high + 1)}
+                    values = sorted(bits | (model.STATUS_CLAMPED if flag else 0) for flag in flags)
+                    reads.append((values[0], values[-1]))
                 else:
                     raise ValueError(spec)
             words = tuple(r.word() for r in trace.results)
@@ -380,7 +400,7 @@ class Image:
         self.epochs = []
 
     def epoch(self):
-        epoch = Epoch()
+        epoch = Epoch(self.revision)
         if self.epochs:
             epoch.ready(READY_ALWAYS)
             pending = self.epochs[-1].pending_write
@@ -452,6 +472,7 @@ def coverage(epoch, traces):
         "shift_limit": sum(s[0] in (-512, 511) or s[1] in (-512, 511) for s in shifts),
         "shift_negative": sum(s[0] < 0 or s[1] < 0 for s in shifts),
         "shift_positive": sum(s[0] > 0 or s[1] > 0 for s in shifts),
+        "update_clamped": sum(bool(c) for trace in traces for c in trace.clamped),
     }
 
 
@@ -479,8 +500,8 @@ def beam_for(config, offset_x=0, offset_y=0, shift=(0, 0)):
 
 # RUNS
 
-def workload():
-    image = Image("workload", "sustained workload, loop tracking and full-rate frames")
+def workload(revision=model.BASE):
+    image = Image("workload", "sustained workload, loop tracking and full-rate frames", revision)
     epoch = image.epoch()
     rng = XorShift32(0x5EED0001)
     epoch.stage(Config(step=2))
@@ -526,8 +547,8 @@ def workload():
     return image
 
 
-def frame_ends():
-    image = Image("frames", "frame ends in every slot position and empty frames")
+def frame_ends(revision=model.BASE):
+    image = Image("frames", "frame ends in every slot position and empty frames", revision)
     epoch = image.epoch()
     rng = XorShift32(0x5EED0002)
     config = Config(step=1, ref_x=50, ref_y=70)
@@ -592,13 +613,13 @@ def frame_ends():
     return image
 
 
-def configuration():
-    image = Image("config", "register map and commits in every phase of a frame")
+def configuration(revision=model.BASE):
+    image = Image("config", "register map and commits in every phase of a frame", revision)
     epoch = image.epoch()
     rng = XorShift32(0x5EED0003)
 
     # reset values
-    epoch.read_value(model.REG_ID, ID_VALUE)
+    epoch.read_value(model.REG_ID, epoch.id_value)
     epoch.read_value(model.REG_STATUS, 1)
     epoch.read_value(model.REG_COMMIT, 0)
     epoch.check_staging()
@@ -627,7 +648,7 @@ def configuration():
     epoch.write(model.REG_STATUS, 0xFFFFFFFF, ("value", 1))
     for address in (model.REG_SHIFT_NOW, model.REG_DROPPED, model.REG_FRAMES):
         epoch.write(address, 0xFFFFFFFF, ("value", 0))
-    epoch.read_value(model.REG_ID, ID_VALUE)
+    epoch.read_value(model.REG_ID, epoch.id_value)
     epoch.read_value(model.REG_STATUS, 1)
     epoch.read_value(model.REG_SHIFT_NOW, 0)
     epoch.read_value(model.REG_DROPPED, 0)
@@ -693,8 +714,8 @@ def configuration():
     return image
 
 
-def tracking():
-    image = Image("loop", "de-scan loop, blanked frames, drops, edges, clamping and committed shifts")
+def tracking(revision=model.BASE):
+    image = Image("loop", "de-scan loop, blanked frames, drops, edges, clamping and committed shifts", revision)
     epoch = image.epoch()
     rng = XorShift32(0x5EED0004)
     config = Config(step=2, ref_x=64, ref_y=64, loop=True)
@@ -811,8 +832,8 @@ def half_pixel_frame(epoch, config, shift, axis, sign, residue, seed):
             return seed, result.displacement
 
 
-def stress():
-    image = Image("stress", "bursts into one bank, runs on one bin, stalled output and input gaps")
+def stress(revision=model.BASE):
+    image = Image("stress", "bursts into one bank, runs on one bin, stalled output and input gaps", revision)
     epoch = image.epoch()
     rng = XorShift32(0x5EED0005)
     config = Config(step=1, ref_x=40, ref_y=90)
@@ -869,8 +890,8 @@ def stress():
     return image
 
 
-def extremes():
-    image = Image("extremes", "score saturation, center clamping, grid steps and odd thresholds")
+def extremes(revision=model.BASE):
+    image = Image("extremes", "score saturation, center clamping, grid steps and odd thresholds", revision)
     epoch = image.epoch()
     rng = XorShift32(0x5EED0006)
     cases = [
@@ -906,8 +927,8 @@ def extremes():
     return image
 
 
-def core_resets():
-    image = Image("reset_core", "core reset alone, in mid-traffic and in every cycle of a transfer")
+def core_resets(revision=model.BASE):
+    image = Image("reset_core", "core reset alone, in mid-traffic and in every cycle of a transfer", revision)
     rng = XorShift32(0x5EED0007)
     config = Config(step=2, ref_x=70, ref_y=58)
     period_ps = 741
@@ -984,7 +1005,8 @@ def core_resets():
     epoch.quiet()
     epoch.check_counters()
     epoch.release(epoch.holds)
-    epoch.transfer_reset(RESET_CORE, REQUEST_HOLD, False, model.REG_ID, 0, -30000, 200, 0, (ID_VALUE, ID_VALUE))
+    epoch.transfer_reset(RESET_CORE, REQUEST_HOLD, False, model.REG_ID, 0, -30000, 200, 0,
+                         (epoch.id_value, epoch.id_value))
 
     epoch = image.epoch()
     epoch.read_value(model.REG_FRAMES, 0)
@@ -997,8 +1019,9 @@ def core_resets():
     return image
 
 
-def register_resets():
-    image = Image("reset_reg", "register-port reset alone, in traffic, in every cycle of a transfer, and both")
+def register_resets(revision=model.BASE):
+    image = Image("reset_reg", "register-port reset alone, in traffic, in every cycle of a transfer, and both",
+                  revision)
     rng = XorShift32(0x5EED0008)
     epoch = image.epoch()
     config = Config(step=3, ref_x=66, ref_y=61)
@@ -1015,7 +1038,7 @@ def register_resets():
     held = epoch.hold(wait=False)
     epoch.wait_beats(-4300)
     epoch.register_words += [R_REG_RESET, 4, 2300]
-    epoch.read_value(model.REG_ID, ID_VALUE)
+    epoch.read_value(model.REG_ID, epoch.id_value)
     epoch.wait_reg(3)
     epoch.wait_beats(-2500)
     epoch.register_words += [R_REG_RESET, 9, 2100]
@@ -1039,7 +1062,7 @@ def register_resets():
                     epoch.write(address, old, ("alt", old, data))
             else:
                 epoch.transfer_reset(RESET_REG, request, False, address, 0, delay, 0, 4, (old, old))
-                epoch.read_value(model.REG_ID, ID_VALUE)
+                epoch.read_value(model.REG_ID, epoch.id_value)
                 epoch.write(address, old)
     epoch.check_staging()
     epoch.release(held)
@@ -1135,8 +1158,8 @@ def shift_commits(image):
     epoch.end()
 
 
-def register_capture():
-    image = Image("capture", "register reads swept over the cycle in which the value read changes")
+def register_capture(revision=model.BASE):
+    image = Image("capture", "register reads swept over the cycle in which the value read changes", revision)
     epoch = image.epoch()
     epoch.write(model.REG_SHIFT, model.shift_word((100, -60)))
     epoch.quiet()
@@ -1165,8 +1188,8 @@ def register_capture():
     return image
 
 
-def pass_resets():
-    image = Image("reset_pass", "core resets in each cycle around a pass end and through the zone sums")
+def pass_resets(revision=model.BASE):
+    image = Image("reset_pass", "core resets in each cycle around a pass end and through the zone sums", revision)
     beam = beam_for(Config(), 2, -3)
 
     # Each epoch checks one frame, then sends a second one and resets the core
@@ -1193,8 +1216,8 @@ def pass_resets():
     return image
 
 
-def multiplicities():
-    image = Image("multiplicity", "every multiplicity, runs on one bin and one word, and saturation", model.ECO)
+def multiplicities(revision=model.ECO):
+    image = Image("multiplicity", "every multiplicity, runs on one bin and one word, and saturation", revision)
     epoch = image.epoch()
 
     # Zone 0 is the candidate's own bin and the only weighted zone, so each
@@ -1260,6 +1283,190 @@ def multiplicities():
     return image
 
 
+
+def clamp_status(revision=model.METAL):
+    image = Image("clamp_status", "shift clamped flag at both limits of both axes, with reads around each change",
+                  revision)
+    epoch = image.epoch()
+    cache = model.FrameCache(revision)
+
+    # Zone 0 is the only weighted zone and covers every candidate within 16 bins
+    # of the event. A single event on one corner candidate leaves the opposite
+    # corner alone with score 0, and that edge peak moves the shift by 24 pixels
+    # on both axes, away from the event. An event that no candidate sees leaves
+    # every score at 0, so the lowest candidate wins and both axes move down.
+    def push_config(ref_x, ref_y, loop=True):
+        return Config(thresholds=(260,) + (0,) * 7, weights=(-16,) + (0,) * 7, step=2, ref_x=ref_x, ref_y=ref_y,
+                      loop=loop)
+
+    def trace_of(frames):
+        (choice,) = model.choices(epoch.commits, len(frames))
+        return model.run_frames(frames, epoch.commits, choice, cache)
+
+    def event_in(bin_x, bin_y, shift):
+        """An event that bins to the given bin under the shift, or None where no sensor pixel does."""
+        position = []
+        for bin_index, offset in ((bin_x, shift[0]), (bin_y, shift[1])):
+            low = max(0, offset + 4 * bin_index)
+            high = min(model.SENSOR - 1, offset + 4 * bin_index + 3)
+            if low > high:
+                return None
+            position.append((low + high) // 2)
+        return slot(position[0], position[1], 1)
+
+    # Every frame fills whole beats, because the empty slots that fill a beat
+    # would start the next frame before a commit.
+    def send(bin_options, clamped):
+        """Sends a frame of one event in the first bin that the frame's shift can reach,
+        and checks the clamp of its loop update."""
+        shift = trace_of(epoch.frames + [[model.EOF_BIT]]).shifts[-1]
+        for bin_x, bin_y in bin_options:
+            event = event_in(bin_x, bin_y, shift)
+            if event is not None:
+                break
+        assert event is not None, shift
+        epoch.events([event, 0, 0, 0])
+        assert trace_of(epoch.frames).clamped[-1] == clamped, (shift, bin_x, bin_y)
+
+    def push(direction_x, direction_y, clamped):
+        config = epoch.active
+        send([(config.ref_x - 3 * config.step * direction_x, config.ref_y - 3 * config.step * direction_y)], clamped)
+
+    def away():
+        config = epoch.active
+        centers = [model.candidate_center(config, candidate) for candidate in range(model.CANDIDATES)]
+        unseen = [(bin_x, bin_y) for bin_x in range(model.BINS) for bin_y in range(model.BINS)
+                  if all((bin_x - x) ** 2 + (bin_y - y) ** 2 >= config.thresholds[0] for x, y in centers)]
+        unseen.sort(key=lambda bin_xy: ((bin_xy[0] - config.ref_x) ** 2 + (bin_xy[1] - config.ref_y) ** 2, bin_xy))
+        send(unseen, False)
+
+    def start(config, shift):
+        """Commits the staged set and a shift at a quiet point, so the next frame takes both
+        and the update that waits for it is dropped."""
+        if config is not None:
+            epoch.stage(config)
+        epoch.write(model.REG_SHIFT, model.shift_word(shift))
+        hold = epoch.holds if epoch.hold_frames is not None else epoch.quiet()
+        first = epoch.frames_ended
+        epoch.commit(config_frames=(first,), shift_frames=(first,), drops=(True,))
+        return hold
+
+    def settle():
+        """Ends a step behind an empty frame, which writes the last loop update to the
+        shift register before SHIFT_NOW is read and before a commit can drop it."""
+        epoch.events([0] * 4)
+        epoch.quiet()
+        epoch.check_counters()
+
+    def watch(hold, frame):
+        """Releases one frame and reads STATUS while it streams and once its result is out."""
+        frames = epoch.frames_ended
+        epoch.release(hold)
+        frame()
+        epoch.status(frames, frames)
+        epoch.wait_results(frames + 1)
+        epoch.status()
+
+    # reset values, and the flag is read-only
+    epoch.read_value(model.REG_ID, epoch.id_value)
+    epoch.status()
+    epoch.write(model.REG_STATUS, 0xFFFFFFFF, epoch.status_spec())
+    epoch.write(model.REG_ID, 0xFFFFFFFF)
+
+    # The loop crosses each limit alone, then both together. The committed shift
+    # lies 35 or 36 pixels inside the limit, the first two frames move it 24
+    # pixels on, and the next two would cross the limit by 12 or 13. Every limit
+    # starts with the flag set by the one before, and its first updates clear it.
+    # At 511 one more frame clamps again, while at -512 every event is dropped.
+    limits = [
+        ((6, 64), (476, 0), ((1, 1), (1, -1), (1, -1), (1, 1)), True),
+        ((121, 64), (-476, 0), ((-1, 1), (-1, -1), (-1, -1), (-1, 1)), False),
+        ((64, 6), (0, 476), ((1, 1), (-1, 1), (-1, 1), (1, 1)), True),
+        ((64, 121), (0, -476), ((1, -1), (-1, -1), (-1, -1), (1, -1)), False),
+        ((6, 6), (476, 476), ((1, 1), (1, 1), (1, 1), (1, 1)), True),
+    ]
+    for ref, shift, pushes, again in limits:
+        hold = start(push_config(*ref), shift)
+        epoch.status()
+        epoch.read_value(model.REG_SHIFT_NOW, model.shift_word(shift))
+        epoch.release(hold)
+        push(*pushes[0], False)
+        push(*pushes[1], False)
+        hold = epoch.quiet()
+        epoch.status()
+        watch(hold, lambda: push(*pushes[2], True))
+        push(*pushes[3], True)
+        if again:
+            push(*pushes[2], True)
+        settle()
+
+    # empty frames, frames of dropped events and frames with the loop off leave the flag
+    epoch.write(model.REG_STATUS, 0xFFFFFFFF, epoch.status_spec())
+    epoch.release(epoch.holds)
+    epoch.events([0] * 4)
+    epoch.events([slot(0, 3, 2), slot(5, 40, 0), slot(2, 9, 1), 0])
+    epoch.empty_frames(4, garbage=True)
+    hold = epoch.quiet()
+    epoch.check_counters()
+    epoch.stage(push_config(6, 6, loop=False))
+    epoch.commit()
+    epoch.status()
+    epoch.release(hold)
+    send([(0, 0)], None)
+    epoch.quiet()
+    epoch.check_counters()
+
+    # an update that is not clamped clears it
+    hold = start(push_config(6, 6), (300, 300))
+    epoch.status()
+    watch(hold, away)
+    settle()
+
+    # Reads swept over the cycle in which the flag changes, set and cleared in
+    # turn. Each step commits a shift from which the frame's update is clamped or
+    # not, and reads STATUS a set number of core cycles after the frame is
+    # released. Either value is allowed.
+    epoch.stage(push_config(6, 64))
+    for step, delay in enumerate(SWEEP_DELAYS):
+        clamped = step % 2 == 0
+        hold = start(None, (500, 0) if clamped else (0, 0))
+        frames = epoch.frames_ended
+        epoch.release(hold)
+        push(1, 1, clamped)
+        epoch.wait_core(delay)
+        epoch.status(frames, frames + 1)
+    settle()
+
+    # a core reset clears it
+    hold = start(None, (500, 0))
+    epoch.release(hold)
+    push(1, 1, True)
+    epoch.quiet()
+    epoch.status()
+    epoch.release(epoch.holds)
+    epoch.end_by([R_CORE_RESET, 4, 123])
+
+    epoch = image.epoch()
+    cache = model.FrameCache(revision)
+    epoch.read_value(model.REG_ID, epoch.id_value)
+    epoch.status()
+    hold = start(push_config(6, 64), (100, 0))
+    epoch.status()
+    epoch.release(hold)
+    push(1, 1, False)
+    epoch.quiet()
+    epoch.check_counters()
+    epoch.release(epoch.holds)
+    epoch.end()
+    return image
+
+
+# Core cycles from the release of a frame to the STATUS read that meets its update. The
+# frame's result is taken 3,659 cycles after its beat, and a read request reaches the core
+# side about 15 ns after it rises, so the first reads of the sweep see the old flag and the
+# last ones the new.
+SWEEP_DELAYS = tuple(range(3603, 3639, 3))
+
 RUNS = {
     "workload": workload,
     "frames": frame_ends,
@@ -1274,38 +1481,42 @@ RUNS = {
 }
 
 # The ECO revision runs the base's own runs with its own expected results,
-# and a directed run of its own.
+# and a directed run of its own. The metal revision runs all of the base's.
 ECO_RUNS = {name: RUNS[name] for name in
             ("workload", "frames", "config", "loop", "stress", "extremes", "reset_core", "reset_reg")}
 ECO_RUNS["multiplicity"] = multiplicities
+METAL_RUNS = dict(RUNS)
+METAL_RUNS["clamp_status"] = clamp_status
+
+REVISION_RUNS = {model.BASE: RUNS, model.ECO: ECO_RUNS, model.METAL: METAL_RUNS}
+REVISION_FOLDERS = {model.BASE: ".", model.ECO: "eco", model.METAL: "metal"}
+REVISION_NAMES = {model.ECO: "ECO revision", model.METAL: "metal revision"}
 
 
-def eco_image(run):
-    image = run()
-    if image.revision != model.ECO:
-        image.revision = model.ECO
-        image.description += ", ECO revision"
+def revision_image(run, revision):
+    image = run(revision)
+    if revision in REVISION_NAMES and run not in (multiplicities, clamp_status):
+        image.description += ", " + REVISION_NAMES[revision]
     return image
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*")
-    parser.add_argument("--revision", choices=("base", "eco", "both"), default="both")
+    parser.add_argument("--revision", choices=model.REVISIONS + ("all",), default="all")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--summary", action="store_true")
     arguments = parser.parse_args()
+    revisions = model.REVISIONS if arguments.revision == "all" else (arguments.revision,)
     jobs = []
-    if arguments.revision in ("base", "both"):
-        names = arguments.runs or list(RUNS)
-        jobs += [(Path(arguments.out), RUNS[name]) for name in names if name in RUNS]
-    if arguments.revision in ("eco", "both"):
-        names = arguments.runs or list(ECO_RUNS)
-        jobs += [(Path(arguments.out) / "eco", lambda run=ECO_RUNS[name]: eco_image(run))
-                 for name in names if name in ECO_RUNS]
-    for folder, run in jobs:
+    for revision in revisions:
+        runs = REVISION_RUNS[revision]
+        names = arguments.runs or list(runs)
+        folder = Path(arguments.out) / REVISION_FOLDERS[revision]
+        jobs += [(folder, runs[name], revision) for name in names if name in runs]
+    for folder, run, revision in jobs:
         folder.mkdir(parents=True, exist_ok=True)
-        path, size, summary = run().write(folder)
+        path, size, summary = revision_image(run, revision).write(folder)
         print(f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}: {size} words, "
               f"{len(summary)} epochs")
         if arguments.summary:
