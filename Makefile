@@ -122,7 +122,7 @@ $(1)_ENV = LEVEL_DIR=$$($(1)_DIR) LEVEL_FLOW=$$($(1)_FLOW) NETLIST=$$($(1)_NETLI
   $$(if $$($(1)_CLOCK_HOOK),CLOCK_STAGE_HOOK=$$($(1)_CLOCK_HOOK))
 
 $(1)_LIBRARY := flow/lib/design.tcl flow/lib/outline.tcl flow/lib/pins.tcl flow/lib/reports.tcl flow/lib/scan.tcl \
-  flow/lib/clock.tcl $$($(1)_FLOW)/setup.tcl $(LAYOUT_HOOKS)
+  flow/lib/spares.tcl flow/lib/clock.tcl $$($(1)_FLOW)/setup.tcl $(LAYOUT_HOOKS)
 
 # Every layout step reads the level's libraries, its constraints and the views of its partitions.
 $(1)_SETTINGS = $(PNR_RUN) $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) $$($(1)_LIBS) $(DONT_USE)

@@ -417,6 +417,111 @@ The partitions take 69,227 um2 of the top's 94,414 um2. The top's own logic
 needs about 1,500 um2 of cells in the region east of the fit and in the
 channels.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare cells, so that a fix found after tape-out can be
+made in metal alone. They are made in the placement stage, right after the
+timed global placement, on legal sites, and locked. Repair, legalization and
+the tree builder then work around them, and the router connects their ties
+and scan links like any other net. Every spare's instance name begins with
+``spare_`` and names its cluster, function and copy (``spare_c12_nand2_0``),
+which is how a metal stage finds them.
+
+A cluster holds 15 cells on two adjacent rows, 5.9 um of sites in all. The
+mix follows what a patch maps onto: synthesis remaps a small change onto
+inverters, NAND2, NOR2 and the AOI21 and OAI21 complex gates, so these take
+ten of the 15 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - In a cluster
+     - Use
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - the gates of a remapped patch
+   * - ``BUFx2``
+     - 1
+     - a driver for a rewired net that runs far
+   * - ``XOR2x2``
+     - 1
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 1
+     - a register, the design's own scan flop
+   * - ``TIELOx1``
+     - 1
+     - drives every gate input and the flop's D low
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for a patch, output open
+
+All are RVT, the flavour of most of the design's cells, because an unused
+spare leaks all the time, and an LVT one about ten times as much (INVx1 and
+NAND2x1 at the typical corner). Gate outputs are left open. Gates, tie cells
+and the tie net carry dont_touch, so that no repair sizes, buffers or
+removes them. The flops do not, because the tree builder must connect their
+clocks, and a dont_touch flop stops it.
+
+The clusters stand on a grid of columns by rows over the level's free room,
+that is the row spans outside the keep-outs wide enough for a cluster's row.
+A grid cell that holds at least 100 placed cells gets one cluster in the
+middle of its free room, and a cell that holds enough control registers gets
+two, one in each half. The keep-outs are the SRAMs and partitions with their
+1 um halo, the tile's accumulate channels, which stay below 60% density for
+the functional ECO, and at the top the channels between partitions and the
+central channel across the whole die, because the buses cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters
+     - Spare cells
+     - Share of the routed cells
+     - Two clusters where
+   * - tile
+     - 7 x 4 over the rows above the SRAM band
+     - 38
+     - 570, 38 of them flops
+     - 1.0%
+     - 100 or more queue, beat FIFO, split, port, configuration or shadow
+       registers: the west column (queues, FIFO, event ports), the east
+       column (shadow) and two cells at the pin edge
+   * - fit
+     - 2 x 2 over the core
+     - 6
+     - 90, 6 flops
+     - 1.2%
+     - 40 or more FIFO pointer, arrival, score counter, centre state or
+       weight registers: the input FIFOs' corner and the score's
+   * - top
+     - 12 x 6 over the die, cells with own logic only
+     - 11
+     - 165, 11 flops
+     - 1.4%
+     - 30 or more registers of the register block, shift, sequencer,
+       register port or the result's update path: the control region at the
+       notch corner and the register port at the south edge
+
+At the top the free room with logic is the control region at the notch
+corner, the result region on the west edge and the south strip with the
+register port, so the clusters stand there. Its share is the highest because
+its own logic is mostly control, where a fix is most likely.
+
+Spare flops are in the scan chains. The full-scan rule covers every flop, and
+the project's chain check holds every scan flop of the layout to a place in a
+chain. Each spare flop is clocked from the level's free-running ``clk_core``,
+takes ``scan_en`` on its scan enable and goes into the chain of its nearest
+flop on that clock, right behind it. Its D reads the cluster's low tie, so in
+the functional mode it holds 0 and reaches nothing, while scan shift passes
+through it and tests it. A metal fix takes such a flop by moving its D to the
+new logic. The flop has no reset or enable, so a fix builds them from the
+spare gates.
+
 Power
 -----
 

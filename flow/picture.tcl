@@ -19,4 +19,8 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) {*}$arguments $::env(PICTURE)
+
+# The spare cells are highlighted in magenta, so that their pattern shows over the logic. Highlights
+# need the viewer, which runs here without a window and closes once the picture is saved.
+set image [list save_image -resolution $::env(PICTURE_RESOLUTION) {*}$arguments $::env(PICTURE)]
+gui::show "select -type Inst -name spare_* -highlight 3\n$image" false

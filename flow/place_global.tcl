@@ -1,5 +1,6 @@
 source flow/lib/design.tcl
 source flow/lib/reports.tcl
+source flow/lib/spares.tcl
 source $::env(LEVEL_FLOW)/setup.tcl
 
 open_stage place/3_1_scan
@@ -16,6 +17,17 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# SPARE CELLS
+# Placed now, while the tile's accumulate channels are still blockages, and locked, so that repair,
+# legalization, the tree and routing all work around them. The spare flops join the chains here,
+# which rewrites the chain list of the scan stage.
+set keepouts [spare_keepouts $spare_halo $spare_channel_gap $spare_channel_across]
+file mkdir $::env(LEVEL_DIR)/reports
+set flops [insert_spares $spare_mix $spare_cluster_rows $spare_grid $spare_min_cells $spare_control \
+  $spare_control_flops $keepouts $::env(LEVEL_DIR)/reports/spares.txt]
+splice_spare_flops $flops $spare_clock $scan_enable scan_out $::env(LEVEL_DIR)/place/scan_chains.txt
+global_connect
 
 estimate_parasitics -placement
 save_stage place/3_2_global

@@ -44,3 +44,20 @@ set scan_not_last {*stage1*}                   ;# first stages of synchronizers
 
 # PLACEMENT
 set place_density 0.76
+
+# SPARES
+# One cluster in each cell of a grid over the core, and two in a cell that holds the input FIFOs'
+# pointers, the score's counters, the centre's state or the frame configuration.
+set spare_mix {TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
+  XOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
+set spare_cluster_rows 2
+set spare_halo 0.0
+set spare_grid {2 2}                           ;# columns and rows
+set spare_min_cells 100                        ;# placed cells that a grid cell needs for a cluster
+set spare_control {g_fifo*pointer* arriv* ctl_idle* u_score.*row* u_score.*column* u_score.next_zone*
+  u_center.phase* u_center.busy* u_center.axis* weight* step*}
+set spare_control_flops 40                     ;# control registers that give a grid cell two clusters
+set spare_channel_gap 0.0
+set spare_channel_across {}
+set spare_clock clk_core

@@ -265,13 +265,20 @@ foreach scene_name {slow fast slow_shift fast_shift} {
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [dict get $worst max]] \
   [sta::time_sta_ui [dict get $worst min]]]
 if {[dict get $worst max] < 0} {
+  # The spares keep the dont_touch that they already have.
+  set held {}
   foreach inst $frozen {
-    $inst setDoNotTouch 1
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
     $inst setPlacementStatus LOCKED
   }
   repair_extracted_setup $extraction_rules $reports/5_2_detail.drc.rpt
-  foreach inst $frozen {
+  foreach inst $held {
     $inst setDoNotTouch 0
+  }
+  foreach inst $frozen {
     $inst setPlacementStatus PLACED
   }
 }

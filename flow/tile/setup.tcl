@@ -57,3 +57,19 @@ set sram_clock_pins {rclk wclk}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sink_cluster 24
+
+# SPARES
+# One cluster in each cell of a grid over the free rows above the SRAM band, and two in a cell that
+# holds the queues, the beat FIFO and split, the port and configuration registers or the shadow.
+set spare_mix {TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
+  XOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
+set spare_cluster_rows 2
+set spare_halo $macro_halo
+set spare_grid {7 4}                           ;# columns and rows
+set spare_min_cells 100                        ;# placed cells that a grid cell needs for a cluster
+set spare_control {g_bank*.u_queue.* u_fifo.* u_split.* *_port* thresholds* step* reference_* u_shadow.*}
+set spare_control_flops 100                    ;# control registers that give a grid cell two clusters
+set spare_channel_gap 0.0                      ;# the accumulate channels are blockages already
+set spare_channel_across {}
+set spare_clock clk_core

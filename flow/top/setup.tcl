@@ -68,3 +68,22 @@ set scan_not_last {*stage1*}                   ;# first stages of synchronizers
 # PLACEMENT
 set place_density 0.60
 set place_setup_repair 1                       ;# the buses between the own regions are long
+
+# SPARES
+# One cluster in each cell of a grid over the die that holds own logic, and two in a cell that holds
+# the register block, the shift, the sequencer, the result's update path or the register port. The
+# channels between partitions carry the buses and get none, and the central channel runs on across
+# the die, past the notch, where the east tiles' buses and half the event pins run.
+set spare_mix {TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
+  XOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
+set spare_cluster_rows 2
+set spare_halo $macro_halo
+set spare_grid {12 6}                          ;# columns and rows
+set spare_min_cells 100                        ;# placed cells that a grid cell needs for a cluster
+set spare_control {u_reg_block.* u_shift.* u_sequencer.* u_result.r3_update* u_result.r?_loop*
+  u_result.r?_valid* u_reg_port.*}
+set spare_control_flops 30                     ;# control registers that give a grid cell two clusters
+set spare_channel_gap 10.5                     ;# widest gap between partitions that is a channel
+set spare_channel_across {horizontal}
+set spare_clock clk_core
