@@ -51,7 +51,7 @@ $$($(1)_EQUIV_DIR)/candidate/$(1).v: $$($(1)_DIR)/$$(call EQUIV_LEVEL_STAGE,$(1)
 $$($(1)_EQUIV_DIR)/job.yaml: $$($(1)_EQUIV_DIR)/golden/$(1).v $$($(1)_EQUIV_DIR)/candidate/$(1).v \
   $$($(1)_EQUIV_DIR)/stages/ladder.txt tools/equiv_job.py
 	python3 tools/equiv_job.py --top $$(call EQUIV_TOP,$(1)) --golden $$($(1)_EQUIV_DIR)/golden/$(1).v \
-	  --candidate $$($(1)_EQUIV_DIR)/candidate/$(1).v --hints $$($(1)_EQUIV_DIR)/stages \
+	  --candidate $$($(1)_EQUIV_DIR)/candidate/$(1).v --hints $$(or $$($(1)_EQUIV_HINTS),$$($(1)_EQUIV_DIR)/stages) \
 	  $$(foreach lib,$$($(1)_EQUIV_LIBS),--lib $$(lib)) $$(foreach clock,$$(call EQUIV_CLOCKS,$(1)),--clock $$(clock)) \
 	  $$(foreach reset,$$(call EQUIV_RESETS,$(1)),--reset $$(reset)=0) $(foreach constant,$(EQUIV_CONSTANTS),--constant $(constant)) \
 	  --reset-cycles $(EQUIV_RESET_CYCLES) --budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS) $$@
@@ -72,6 +72,19 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # The ECO tile's final netlist is proved equal to the patched RTL (make bct_tile_eco-equiv).
 $(eval $(call equiv_rules,bct_tile_eco))
+
+# So is the metal revision's top (make bct_metal-equiv), with the top's clocks and resets. Its netlist
+# is the base's with cones on spare masters, which the stages of neither synthesis describe, and their
+# hints left eqcheck without an answer (exit 2), so it runs without hints and proves in seconds.
+bct_metal_EQUIV_STAGE := final/6_final
+bct_metal_EQUIV_CLOCKS := $(bct_EQUIV_CLOCKS)
+bct_metal_EQUIV_RESETS := $(bct_EQUIV_RESETS)
+bct_metal_EQUIV_HINTS := $(bct_metal_DIR)/equiv/no_hints
+$(eval $(call equiv_rules,bct_metal))
+
+$(bct_metal_EQUIV_DIR)/job.yaml: | $(bct_metal_EQUIV_HINTS)
+$(bct_metal_EQUIV_HINTS):
+	mkdir -p $@
 
 # Levels whose flow is not yet written are left out of the whole run.
 .PHONY: equiv
