@@ -408,7 +408,7 @@ $(BUILD)/$(1)/handoff/port_budgets.txt: $(BUILD)/$(1)/stamps/port_budgets.stamp
 	mv $$@.new $$@
 endef
 
-BUDGET_REVISIONS := bct_tile_eco:bct_tile bct_eco:bct
+BUDGET_REVISIONS := bct_tile_eco:bct_tile bct_eco:bct bct_metal:bct
 $(foreach pair,$(BUDGET_REVISIONS),$(eval $(call budget_rules,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 BUDGET_REPORTS := $(foreach pair,$(BUDGET_REVISIONS),$(BUILD)/$(word 1,$(subst :, ,$(pair)))/handoff/port_budgets.txt)
 
@@ -450,17 +450,18 @@ $(eval $(call handoff_rules,eco,bct,$(bct_DIR),bct_eco,$(BCT_ECO_GDS)))
 
 .PHONY: handoff handoff-views
 handoff: routed
-	$(MAKE) bct_tile_eco-gds
+	$(MAKE) bct_tile_eco-gds bct_metal-gds
 	$(MAKE) handoff-views
 
-handoff-views: $(foreach revision,base eco,$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/manifest.txt)) \
+handoff-views: $(foreach revision,base eco metal,$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/manifest.txt)) \
   $(BUDGET_REPORTS)
 
 # CONTINUOUS INTEGRATION
 # The bench with its mutants, then every level through routing, each level held to its placed
 # and routed figures and to the sign-off's early checks on its placed layout, then equivalence of
 # the final netlists, the scan and reset simulations, flat timing across the hierarchy, and the
-# ECO stage on the routed tile with its proof, figures and cell budget.
+# ECO stage on the routed tile with its proof, figures and cell budget, and the metal revision's stage
+# on the routed top with its proof.
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
 # Placed timing rests on estimated wires and ideal clocks, so it is held to 5% of the period; the
@@ -475,7 +476,9 @@ ci: ci-cases ci-bench
 	$(MAKE) checks
 	$(MAKE) checks-routed
 	$(MAKE) routed-eco
-	$(MAKE) bct_tile_eco-equiv bct_tile_eco-stages $(ECO_BUDGET_CHECK) port-budgets
+	$(MAKE) bct_tile_eco-equiv bct_tile_eco-stages $(ECO_BUDGET_CHECK)
+	$(MAKE) bct_metal-gds bct_metal-equiv
+	$(MAKE) port-budgets
 
 # The committed cases must be what the generator writes from the reference model.
 ci-cases:
@@ -489,6 +492,8 @@ ci-bench:
 	$(SIGNOFF) run signoff/bct_fit.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_fit.ci
 	$(MAKE) eco-rtl
 	$(SIGNOFF) run signoff/bct_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_eco.ci
+	$(MAKE) metal-rtl
+	$(SIGNOFF) run signoff/bct_metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bct_metal.ci
 	$(MAKE) metal-bench-base
 
 # STAGE FIGURES AND EARLY SIGN-OFF
@@ -517,19 +522,19 @@ ci-stages: $(foreach level,$(LEVELS),$(level)-stages)
 ci-early: $(foreach level,$(LEVELS),$(level)-early)
 
 # SIGN-OFF
-# Both revisions from their sources to GDS, the whole sign-off of every configuration, one at a time,
-# and the project's own checks on the routed design of both revisions. It runs outside CI, every
+# The three revisions from their sources to GDS, the whole sign-off of every configuration, one at a
+# time, and the project's own checks on the routed design of every revision. It runs outside CI, every
 # level is judged even after one fails, and the exit fails if anything did.
-SIGNOFF_CONFIGS := bct_tile bct_fit bct bct_tile_eco bct_eco
+SIGNOFF_CONFIGS := bct_tile bct_fit bct bct_tile_eco bct_eco bct_metal
 # The ECO tile's budget of added and moved cells is eco.mk's own check.
 ECO_BUDGET_CHECK ?= $(bct_tile_eco_DIR)/reports/eco_change.txt
 SIGNOFF_CHECKS := check bct_tile_eco-check ci-stages bct_tile_eco-stages checks checks-eco checks-routed \
-  checks-routed-eco $(ECO_BUDGET_CHECK)
+  checks-routed-eco $(ECO_BUDGET_CHECK) bct_metal-equiv metal-bench-base port-budgets
 
 .PHONY: signoff signoff-levels signoff-checks release
 signoff:
 	status=0; \
-	$(MAKE) -k routed routed-eco || status=1; \
+	$(MAKE) -k routed routed-eco bct_metal-gds || status=1; \
 	$(MAKE) -k signoff-levels signoff-checks || status=1; \
 	exit $$status
 
@@ -544,12 +549,13 @@ signoff-checks: $(SIGNOFF_CHECKS)
 # The release bars on every configuration, one at a time, each into a folder of its own.
 release:
 	status=0; \
-	$(MAKE) -k routed routed-eco || status=1; \
+	$(MAKE) -k routed routed-eco bct_metal-gds || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$config.release \
 	    || status=1; \
 	done; exit $$status
 
 include eco.mk
+include metal.mk
 include tools/equiv.mk
 include checks.mk

@@ -63,6 +63,7 @@ class Design:
         self.outputs = set()
         self.port_loads = set()
         self.location = {}
+        self.units = 1000
 
     def add(self, inst, master, pin, net):
         self.pins[inst][pin] = net
@@ -152,6 +153,8 @@ def read_def(path, directions, blocks):
             words = line.split()
             if not words:
                 continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                design.units = int(words[3])
             if words[0] in ("COMPONENTS", "PINS", "NETS"):
                 section = words[0]
                 continue
@@ -200,6 +203,7 @@ DENSITIES = (2, 2, 3, -3, 5, -5, 1, 4)              # share of ones 1 - 2**-n fo
 WIDTH = PATTERN_BITS * len(DENSITIES)
 MASK = (1 << WIDTH) - 1
 RARE = 64
+RESUB_DEPTH = 6                                     # gate levels of an old next-state cone in the pool
 
 
 def read_functions(paths):
@@ -310,23 +314,56 @@ class Patch:
         self.new_nets = []
         self.connections = []
         self.reused = set()
+        self.resub = None
+        self.reach = None
+
+    def within_reach(self, net, anchor):
+        # With a reach, a gate's output further than that from the register being patched is built
+        # again beside it; registers and ports are taken wherever they are.
+        if self.reach is None or anchor is None or net not in self.layout.driver:
+            return True
+        inst, _ = self.layout.driver[net]
+        if inst == "PORT" or is_register(self.layout.masters[inst]):
+            return True
+        return self.distance(net, anchor) <= self.reach
 
     def distance(self, net, anchor):
         inst, _ = self.layout.driver[net]
         if anchor is None or inst not in self.layout.location:
             return 0
+        if self.reach is not None:
+            return self.box_distance(net, anchor)
         x, y = self.layout.location[inst]
         return abs(x - anchor[0]) + abs(y - anchor[1])
+
+    def box_distance(self, net, anchor):
+        # With a reach, from the box of all the net's placed pins, so that a new load joins the copy of
+        # a signal whose wires already pass nearby and adds the least wire to it.
+        points = [self.layout.location[inst] for inst, _ in [self.layout.driver[net]] + self.layout.loads[net]
+                  if inst in self.layout.location]
+        if not points:
+            return 0
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        return (max(0, min(xs) - anchor[0], anchor[0] - max(xs))
+                + max(0, min(ys) - anchor[1], anchor[1] - max(ys)))
 
     def net(self, eco_net, anchor):
         if eco_net in self.nets:
             return self.nets[eco_net]
         signature = self.signatures.of(self.eco, self.eco_cache, eco_net)
         if signature in self.by_signature and not rare(signature):
-            found = min(self.by_signature[signature], key=lambda net: self.distance(net, anchor))
-            self.reused.add(found)
-            self.nets[eco_net] = found
-            return found
+            near = [net for net in self.by_signature[signature] if self.within_reach(net, anchor)]
+            if near:
+                found = min(near, key=lambda net: self.distance(net, anchor))
+                self.reused.add(found)
+                self.nets[eco_net] = found
+                return found
+        if self.resub is not None:
+            found = self.resub.gate(signature, anchor)
+            if found is not None:
+                self.nets[eco_net] = found
+                return found
         inst, pin = self.eco.driver[eco_net]
         self.copy(inst, anchor)
         return self.nets[eco_net]
@@ -349,6 +386,203 @@ class Patch:
         for pin, eco_net in sorted(self.eco.pins[inst].items()):
             if directions.get(pin) != "OUTPUT" and eco_net is not None:
                 self.connections.append((name, pin, self.net(eco_net, anchor)))
+
+
+# RESUBSTITUTION
+# A metal revision can only use the spare cells, so each net that the patch needs is first sought as
+# one spare gate over nets that already exist: the old next-state cones of the changed registers,
+# the nets that the new cones reach, and what the patch has built so far. Only where no such gate
+# gives its signature is the patched synthesis's own gate copied. The signatures are over independent
+# patterns, so a gate found here holds for every input, not only for reachable states.
+class Resubstitution:
+    def __init__(self, patch, masters, functions):
+        self.patch = patch
+        self.pool = {}                                # signature -> nets in the layout or the patch
+        self.gates = {}                               # kind -> (master, input pins)
+        self.functions = functions
+        for master in masters:
+            kind = cell_class(master)
+            inputs = sorted(pin for pin, direction in patch.eco.directions[master].items() if direction == "INPUT")
+            function = functions.get(vt_free(master), {})
+            if kind in RESUB_KINDS and len(function) == 1 and kind not in self.gates:
+                self.gates[kind] = (master, inputs)
+
+    def add(self, net, signature):
+        if not rare(signature) and net not in self.pool.setdefault(signature, []):
+            self.pool[signature].append(net)
+
+    def add_layout_cone(self, net, depth):
+        layout = self.patch.layout
+        frontier = [net]
+        for _ in range(depth + 1):
+            following = []
+            for current in frontier:
+                self.add(current, self.patch.signatures.of(layout, self.patch.layout_cache, current))
+                inst, _ = layout.driver.get(current, ("PORT", None))
+                if inst == "PORT" or is_register(layout.masters[inst]) or layout.masters[inst] in layout.blocks:
+                    continue
+                master = layout.masters[inst]
+                following += [other for pin, other in layout.pins[inst].items()
+                              if layout.directions[master].get(pin) != "OUTPUT" and other is not None]
+            frontier = following
+
+    def add_eco_cone(self, net):
+        eco = self.patch.eco
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            signature = self.patch.signatures.of(eco, self.patch.eco_cache, current)
+            if signature in self.patch.by_signature and not rare(signature):
+                for found in self.patch.by_signature[signature]:
+                    self.add(found, signature)
+                continue
+            inst, _ = eco.driver.get(current, ("PORT", None))
+            if inst == "PORT" or is_register(eco.masters[inst]):
+                continue
+            master = eco.masters[inst]
+            stack += [other for pin, other in eco.pins[inst].items()
+                      if eco.directions[master].get(pin) != "OUTPUT" and other is not None]
+
+    def gate(self, target, anchor):
+        inverse = ~target & MASK
+        found = self.search(target, inverse)
+        if found is not None:
+            kind, signatures = found
+            nets = self.nearest(signatures, anchor)
+            if nets is not None:
+                net, value = self.build(kind, nets, signatures)
+                if value != target:
+                    raise RuntimeError(f"resubstitution of {kind} does not give its target")
+                return net
+        return self.cover(target, anchor)
+
+    def nearest(self, signatures, anchor):
+        # Of nets with one function, the one whose driver lies nearest the register being patched.
+        nets = [min(self.pool[signature], key=lambda net: self.patch.distance(net, anchor)
+                    if net in self.patch.layout.driver else 0) for signature in signatures]
+        return nets if all(self.patch.within_reach(net, anchor) for net in nets) else None
+
+    def build(self, kind, nets, signatures):
+        master, pins = self.gates[kind]
+        patch = self.patch
+        name = f"eco_cell_{len(patch.cells)}"
+        patch.cells[f"resubstitution {name}"] = (name, master)
+        output = f"eco_net_{len(patch.new_nets)}"
+        patch.new_nets.append(output)
+        patch.connections.append((name, "Y", output))
+        values = {}
+        for pin, net, signature in zip(pins, nets, signatures):
+            patch.connections.append((name, pin, net))
+            if net in patch.layout.driver:
+                patch.reused.add(net)
+            values[pin] = signature
+        value = self.functions[vt_free(master)]["Y"](values)
+        self.add(output, value)
+        return output, value
+
+    # A net that is the AND or the OR of up to four nets of the pool, or the inverse of one, is built
+    # as a small tree of two-input spare gates, where no single gate gives it.
+    def cover(self, target, anchor):
+        if not {"INV", "NAND2", "NOR2"} <= set(self.gates):
+            return None
+        inverse = ~target & MASK
+        for wanted in (target, inverse):
+            for conjunction in (True, False):
+                if conjunction:
+                    candidates = [s for s in self.pool if s & wanted == wanted]
+                    current = MASK
+                else:
+                    candidates = [s for s in self.pool if s & ~wanted & MASK == 0]
+                    current = 0
+                chosen = []
+                while current != wanted and len(chosen) < 4:
+                    step = max(candidates, key=lambda s: (current ^ (current & s if conjunction else current | s))
+                               .bit_count(), default=None)
+                    following = current & step if conjunction and step is not None else \
+                        (current | step if step is not None else current)
+                    if step is None or following == current:
+                        break
+                    chosen.append(step)
+                    current = following
+                if current != wanted or len(chosen) < 2:
+                    continue
+                nets = self.nearest(chosen, anchor)
+                if nets is None:
+                    continue
+                leaves = list(zip(nets, chosen))
+                net, value = self.tree(leaves, conjunction)
+                if value != target:
+                    net, value = self.build("INV", [net], [value])
+                if value != target:
+                    raise RuntimeError("a cover of spare gates does not give its target")
+                return net
+        return None
+
+    def tree(self, leaves, conjunction):
+        # The AND (or OR) of the leaves, or its inverse, whichever the gates give first.
+        pair_kind, other_kind = ("NAND2", "NOR2") if conjunction else ("NOR2", "NAND2")
+        if len(leaves) == 2:
+            return self.build(pair_kind, [net for net, _ in leaves], [value for _, value in leaves])
+        if len(leaves) == 3:
+            first = self.tree(leaves[:2], conjunction)
+            first = self.build("INV", [first[0]], [first[1]])
+            return self.build(pair_kind, [first[0], leaves[2][0]], [first[1], leaves[2][1]])
+        first = self.tree(leaves[:2], conjunction)
+        second = self.tree(leaves[2:], conjunction)
+        return self.build(other_kind, [first[0], second[0]], [first[1], second[1]])
+
+    def search(self, target, inverse):
+        pool = self.pool
+        for kind, wanted in (("BUF", target), ("INV", inverse)):
+            if kind in self.gates and wanted in pool:
+                return kind, [wanted]
+        for kind, wanted in (("XOR2", target), ("XNOR2", inverse)):
+            if kind in self.gates:
+                for signature in pool:
+                    if signature ^ wanted in pool:
+                        return kind, [signature, signature ^ wanted]
+        for kind, wanted in (("NAND2", inverse), ("AND2", target)):
+            if kind in self.gates:
+                found = pair([s for s in pool if s & wanted == wanted], lambda a, b: a & b == wanted)
+                if found:
+                    return kind, found
+        for kind, wanted in (("NOR2", inverse), ("OR2", target)):
+            if kind in self.gates:
+                found = pair([s for s in pool if s & ~wanted & MASK == 0], lambda a, b: a | b == wanted)
+                if found:
+                    return kind, found
+        for kind, wanted in (("AOI21", inverse), ("AO21", target)):
+            if kind in self.gates:
+                for single in [s for s in pool if s & ~wanted & MASK == 0]:
+                    rest = wanted & ~single
+                    found = pair([s for s in pool if s & rest == rest and s != single],
+                                 lambda a, b: (a & b) | single == wanted)
+                    if found:
+                        return kind, found + [single]
+        for kind, wanted in (("OAI21", inverse), ("OA21", target)):
+            if kind in self.gates:
+                for single in [s for s in pool if s & wanted == wanted]:
+                    outside = single & ~wanted & MASK
+                    found = pair([s for s in pool if s & outside == 0 and s != single],
+                                 lambda a, b: (a | b) & single == wanted)
+                    if found:
+                        return kind, found + [single]
+        return None
+
+
+RESUB_KINDS = ("BUF", "INV", "XOR2", "XNOR2", "NAND2", "AND2", "NOR2", "OR2", "AOI21", "AO21", "OAI21", "OA21")
+
+
+def pair(candidates, test):
+    for index, first in enumerate(candidates):
+        for second in candidates[index:]:
+            if test(first, second):
+                return [first, second]
+    return None
 
 
 def dead_cells(layout, rewired, reused):
@@ -396,13 +630,20 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--masters", help="the only masters that new cells may have, one a line first on it, "
+                        "as for a metal revision on spare cells; a scan flop stands for its plain twin")
+    parser.add_argument("--keep-unread", action="store_true",
+                        help="leave the cells that the change leaves unread in place")
+    parser.add_argument("--reach", type=float,
+                        help="microns from the register being patched within which a gate's net is reused")
     args = parser.parse_args()
 
     directions, blocks = read_lef(args.lef)
     base = read_verilog(args.base_netlist, directions, blocks)
     eco = read_verilog(args.eco_netlist, directions, blocks)
     layout = read_def(args.layout, directions, blocks)
-    signatures = Signatures(read_functions(args.liberty))
+    functions = read_functions(args.liberty)
+    signatures = Signatures(functions)
 
     # CHANGED REGISTERS
     base_cache = {}
@@ -436,7 +677,25 @@ def main():
 
     # CONES
     patch = Patch(eco, eco_cache, layout, signatures)
+    masters = None
+    if args.masters:
+        masters = {line.split()[0] for line in Path(args.masters).read_text().splitlines() if line.strip()}
+        masters |= {re.sub(r"^SDFHx", "DFFHQNx", master) for master in masters}
+        patch.resub = Resubstitution(patch, sorted(masters), functions)
+    if args.reach is not None:
+        patch.reach = args.reach * layout.units
+        for inst in changed:
+            patch.resub.add_layout_cone(layout.pins[inst]["D"], RESUB_DEPTH)
+        for inst in changed + added:
+            patch.resub.add_eco_cone(eco.pins[inst]["D"])
+    # With spare cells, the new registers come first, so that their outputs can serve the other cones.
     rewired = []
+    early = added if patch.resub is not None else []
+    for inst in early:
+        patch.copy(inst, None)
+        for pin, eco_net in eco.pins[inst].items():
+            if eco.directions[eco.masters[inst]].get(pin) == "OUTPUT" and eco_net in patch.nets:
+                patch.resub.add(patch.nets[eco_net], signatures.of(eco, eco_cache, eco_net))
     for inst in changed:
         net = patch.net(eco.pins[inst]["D"], layout.location[inst])
         patch.connections.append((inst, "D", net))
@@ -445,8 +704,14 @@ def main():
         patch.copy(inst, None)
     for inst in added:
         anchor = layout.location[references[inst]]
+        if args.masters:
+            anchor = reader_centre(eco, layout, inst) or support_centre(eco, layout, eco.pins[inst]["D"]) or anchor
         patch.connections.append((inst, "D", patch.net(eco.pins[inst]["D"], anchor)))
-    removed = dead_cells(layout, rewired, patch.reused)
+    removed = set() if args.keep_unread else dead_cells(layout, rewired, patch.reused)
+    if masters is not None:
+        foreign = sorted({master for _, master in patch.cells.values() if master not in masters})
+        if foreign:
+            sys.exit(f"the patch needs masters that no spare has: {' '.join(foreign)}")
 
     # PATCH FILE
     lines = []
@@ -486,6 +751,59 @@ def main():
     report += [""] + [f"removed  {kind:<10} {count}" for kind, count in sorted(gone.items())]
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report[:7]))
+
+
+def reader_centre(eco, layout, register):
+    # Mean place of the base's registers that read a new register, where copies of its inputs that
+    # already run there let its logic and its spare flop sit beside them, so that no new wire crosses
+    # the die where spares can't repeat it.
+    points = []
+    outputs = [net for pin, net in eco.pins[register].items()
+               if eco.directions[eco.masters[register]].get(pin) == "OUTPUT" and net is not None]
+    stack = list(outputs)
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for inst, _ in eco.loads.get(current, []):
+            master = eco.masters[inst]
+            if is_register(master):
+                if inst in layout.location:
+                    points.append(layout.location[inst])
+                continue
+            stack += [net for pin, net in eco.pins[inst].items()
+                      if eco.directions[master].get(pin) == "OUTPUT" and net is not None]
+    if not points:
+        return None
+    return (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+
+
+def support_centre(eco, layout, net):
+    # Mean place of the base's registers that a new register's next state reads, which is where a
+    # spare flop for it is sought.
+    points = []
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen or current not in eco.driver:
+            continue
+        seen.add(current)
+        inst, _ = eco.driver[current]
+        if inst == "PORT":
+            continue
+        master = eco.masters[inst]
+        if is_register(master):
+            if inst in layout.location:
+                points.append(layout.location[inst])
+            continue
+        stack += [other for pin, other in eco.pins[inst].items()
+                  if eco.directions[master].get(pin) != "OUTPUT" and other is not None]
+    if not points:
+        return None
+    return (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
 
 
 def common_prefix(first, second):
