@@ -1,6 +1,7 @@
 source flow/lib/design.tcl
 source flow/lib/reports.tcl
 source flow/lib/route.tcl
+source flow/lib/repair.tcl
 source $::env(LEVEL_FLOW)/setup.tcl
 
 set ::clock_tree_built 1
@@ -24,6 +25,7 @@ report_corners 5_1_before_repair
 set hold_margin 10
 global_route -start_incremental
 repair_design_with_case_ports
+repair_enable_tree $scan_enable 15
 repair_timing -setup -hold -hold_margin $hold_margin
 
 # Registers right behind input ports are left missing hold, because the buffers would take their
