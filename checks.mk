@@ -325,3 +325,21 @@ $(METAL_BENCH_DIR)/pass: $(CHECKS_DIR)/stamps/metal_bench_base.stamp
 
 .PHONY: metal-bench-base
 metal-bench-base: $(METAL_BENCH_DIR)/pass
+
+# METAL REVISION'S SCAN AND RESET CHECKS
+# The metal top is the module bct from the patched RTL, with its netlist from the metal stage's final
+# database. Its spare flop keeps its place in the chain, so the chains are the base top's, and the
+# partitions are the base's.
+bct_metal_MODULE := bct
+bct_metal_RTL := $(METAL_RTL_DIR)/bct.sv
+bct_metal_CHECK_CHAINS = $(bct_CHECK_CHAINS)
+bct_metal_XCHECK_RTL_SOURCES := $(METAL_RTL_SOURCES) $(SRAM_MODEL)
+bct_metal_SCAN_PARTITIONS := $(bct_SCAN_PARTITIONS)
+bct_metal_XCHECK_PARTITIONS := $(bct_XCHECK_PARTITIONS)
+bct_metal_XCHECK_RESETS := $(bct_XCHECK_RESETS)
+bct_metal_XCHECK_OUTPUTS := $(bct_XCHECK_OUTPUTS)
+
+$(eval $(call check_rules,bct_metal))
+
+.PHONY: checks-metal
+checks-metal: bct_metal-scan-shift bct_metal-xcheck

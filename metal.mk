@@ -74,7 +74,9 @@ $(bct_metal_NETLIST): $(bct_metal_DIR)/stamps/synth.stamp
 # PATCH
 # The functional ECO's method: changed and new registers by signature, their cones from the patched
 # synthesis down to nets that the base layout has. Here each needed net is first sought as one spare
-# gate over existing nets, every new cell must have a spare's master, and nothing is removed.
+# gate over existing nets or their complements, every new cell must have a spare's master, and nothing
+# is removed. A new register's cone is built near its readers, or beside the registers that it reads
+# where the base carries no copy of them near its readers.
 bct_metal_PATCH := $(bct_metal_DIR)/eco/patch.txt
 
 # A gate's net that lies further than this from the register being patched is built again beside it

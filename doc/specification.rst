@@ -499,18 +499,31 @@ central channel across the whole die, because the buses cross them.
      - 40 or more FIFO pointer, arrival, score counter, centre state or
        weight registers: the input FIFOs' corner and the score's
    * - top
-     - 12 x 6 over the die, cells with own logic only
-     - 11
-     - 165, 11 flops
-     - 1.4%
+     - 12 x 6 over the die, cells with own logic only, and strips along
+       u_tile3's west and north edges and above the fit at a 40 um pitch
+     - 17, 7 of them on the strips
+     - 272, 17 flops
+     - 2.1%
      - 30 or more registers of the register block, shift, sequencer,
        register port or the result's update path: the control region at the
        notch corner and the register port at the south edge
 
 At the top the free room with logic is the control region at the notch
 corner, the result region on the west edge and the south strip with the
-register port, so the clusters stand there. Its share is the highest because
-its own logic is mostly control, where a fix is most likely.
+register port, so the grid's clusters stand there. These regions lie up to
+235 um apart, across u_tile3 and the central channel, where no spare may
+stand, and a fix that joins two of them needs spares on the way. Outside the
+channels the only room between them is the strip between u_tile3 and the
+die's west edge, the strip above u_tile3 and the room above the fit, where
+the register block's read data registers stand on their way to the register
+port. These strips get a cluster every 40 um whatever logic they hold,
+except where a grid cluster stands within half that pitch.
+
+A top cluster holds three NAND2 and 16 cells in all. A fix at the top is
+mostly decode and select logic of the register block, which synthesis remaps
+onto NAND2 more than onto any other gate, and the metal revision's patch took
+7 of the 8 NAND2 of the control region on a base with two a cluster. The
+top's share, 2.1%, is the highest of the levels for both reasons.
 
 Spare flops are in the scan chains. The full-scan rule covers every flop, and
 the project's chain check holds every scan flop of the layout to a place in a

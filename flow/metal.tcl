@@ -8,9 +8,12 @@ set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
 
 # SETTINGS
-# A spare further than this outside the box of the pins that its gate joins is taken as too far for
-# timing. Inside the box it adds no wire that the gate's own pins don't need.
-set spare_reach 50.0
+# A spare further than this from the nearest pin of the base on one of its nets is taken as too far
+# for timing. A net of the base is tapped where its wires already run, so its every pin counts. A
+# net between new cells alone may run further, and the repeaters below take care of it. At the
+# top the register block's read data registers stand in the channel beside the fit, where no spare
+# can stand, up to 60 um from the read mux, and the base drives them across that distance too.
+set spare_reach 80.0
 set spare_prefix spare_
 
 proc spare_twin {master} {
@@ -122,23 +125,29 @@ patch {
   }
 
   # SPARES FOR THE NEW CELLS
-  # Nearest first: of all new cells whose nets reach a placed pin, the one with the closest free
-  # spare of its master takes it, by the sum of the distances to those pins, and the rest are weighed
-  # again, so that a cell which joins only new cells follows them. A new register that joins no placed
-  # pin yet takes the place of the register whose clock it shares.
-  proc cell_points {name} {
+  # Nearest first: of all new gates whose nets reach a placed pin, the one with the closest free spare
+  # of its master takes it, by the sum of the distances to the nearest placed pin of each of its nets,
+  # and the rest are weighed again, so that a gate which joins only new cells follows them. A new
+  # register waits until no gate can go, so that it stands between the logic that it reads and the
+  # logic that reads it, rather than beside the register whose clock it shares, which can lie far
+  # from both. Only a register that joins no placed pin at all takes that register's place.
+
+  # Each net of a cell as two lists of points: the pins of the base that it joins, and the new cells
+  # placed on it so far.
+  proc cell_nets {name} {
     upvar block block registers registers connections connections members members chosen chosen cells cells
-    set points {}
+    set nets {}
     foreach connection $connections {
       lassign $connection cell pin net
       if {$cell ne $name} {
         continue
       }
+      set base {}
+      set new {}
       set existing [$block findNet $net]
       if {$existing ne "NULL"} {
-        set driver [net_driver $existing]
-        if {$driver ne ""} {
-          lappend points [location [$driver getInst]]
+        foreach iterm [$existing getITerms] {
+          lappend base [location [$iterm getInst]]
         }
       }
       foreach member [dict get $members $net] {
@@ -146,16 +155,30 @@ patch {
         if {$other eq $name} {
           continue
         } elseif {[dict exists $chosen $other]} {
-          lappend points [location [dict get $chosen $other]]
+          lappend new [location [dict get $chosen $other]]
         } elseif {![dict exists $cells $other]} {
-          lappend points [location [$block findInst $other]]
+          lappend base [location [$block findInst $other]]
         }
       }
+      if {[llength $base] + [llength $new] > 0} {
+        lappend nets [list $base $new]
+      }
     }
-    if {[llength $points] == 0 && [dict exists $registers $name]} {
-      lappend points [location [$block findInst [dict get $registers $name]]]
+    if {[llength $nets] == 0 && [dict exists $registers $name]} {
+      lappend nets [list [list [location [$block findInst [dict get $registers $name]]]] {}]
     }
-    return $points
+    return $nets
+  }
+
+  proc nearest_point {x y points} {
+    set best ""
+    foreach point $points {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+      }
+    }
+    return $best
   }
 
   set chosen [dict create]
@@ -164,42 +187,59 @@ patch {
   set waiting [dict keys $cells]
   while {[llength $waiting] > 0} {
     set best ""
+    set ready {}
     foreach name $waiting {
-      set points [cell_points $name]
-      if {[llength $points] == 0} {
+      if {![dict exists $registers $name] && [llength [cell_nets $name]] > 0} {
+        lappend ready $name
+      }
+    }
+    if {[llength $ready] == 0} {
+      set ready $waiting
+    }
+    foreach name $ready {
+      set nets [cell_nets $name]
+      if {[llength $nets] == 0} {
         continue
       }
       set master [spare_twin [dict get $cells $name]]
       if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
         error "metal: no free spare $master is left for $name"
       }
+      set nearest ""
       foreach spare [dict get $free $master] {
         lassign [location $spare] spare_x spare_y
         set cost 0
-        foreach point $points {
-          incr cost [expr {abs($spare_x - [lindex $point 0]) + abs($spare_y - [lindex $point 1])}]
+        set far 0
+        foreach net $nets {
+          lassign $net base new
+          incr cost [nearest_point $spare_x $spare_y [concat $base $new]]
+          if {[llength $base] > 0} {
+            set far [expr {max($far, [nearest_point $spare_x $spare_y $base])}]
+          }
+        }
+        if {$nearest eq "" || $far < [lindex $nearest 1]} {
+          set nearest [list $spare $far]
+        }
+        if {[ord::dbu_to_microns $far] > $spare_reach} {
+          continue
         }
         if {$best eq "" || $cost < $best_cost} {
-          set best [list $name $spare $points]
+          set best [list $name $spare $far]
           set best_cost $cost
         }
+      }
+      lassign $nearest spare far
+      if {[ord::dbu_to_microns $far] > $spare_reach} {
+        error [format "metal: the nearest free spare %s for %s, %s, lies %.1f um from a net that it joins, beyond the reach of %.1f um" \
+          $master $name [$spare getName] [ord::dbu_to_microns $far] $spare_reach]
       }
     }
     if {$best eq ""} {
       error "metal: [llength $waiting] new cells reach no placed pin"
     }
-    lassign $best name spare points
+    lassign $best name spare far
     set master [[$spare getMaster] getName]
-    lassign [location $spare] spare_x spare_y
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set outside_x [expr {max(0, [tcl::mathfunc::min {*}$xs] - $spare_x, $spare_x - [tcl::mathfunc::max {*}$xs])}]
-    set outside_y [expr {max(0, [tcl::mathfunc::min {*}$ys] - $spare_y, $spare_y - [tcl::mathfunc::max {*}$ys])}]
-    set distance_um [ord::dbu_to_microns [expr {$outside_x + $outside_y}]]
-    if {$distance_um > $spare_reach} {
-      error [format "metal: the nearest free spare %s for %s, %s, lies %.1f um outside the box of its pins, beyond the reach of %.1f um" \
-        $master $name [$spare getName] $distance_um $spare_reach]
-    }
+    set distance_um [ord::dbu_to_microns $far]
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
     dict set chosen $name $spare
     set waiting [lsearch -all -inline -not -exact $waiting $name]
@@ -273,9 +313,64 @@ patch {
 
   # REPEATERS
   # A net that a new cell drives over more than repeater_span, from its driver to its furthest load,
-  # is split by free spares along that run, so that no x1 cell drives the whole length. The last
-  # stage's own net is weighed again in turn.
-  set repeater_span 80.0
+  # is split by free spare buffers, so that no x1 cell drives the whole length.
+  proc buffer_chain {free from_x from_y to_x to_y span stage_cost} {
+    set nodes [list [list $from_x $from_y ""]]
+    dict for {master insts} $free {
+      if {[string match BUF* $master]} {
+        foreach inst $insts {
+          lappend nodes [concat [location $inst] [list $inst]]
+        }
+      }
+    }
+    lappend nodes [list $to_x $to_y ""]
+    set last [expr {[llength $nodes] - 1}]
+    set cost [dict create 0 0]
+    set previous [dict create]
+    set open [list 0]
+    while {[llength $open] > 0} {
+      set current [lindex $open 0]
+      foreach node $open {
+        if {[dict get $cost $node] < [dict get $cost $current]} {
+          set current $node
+        }
+      }
+      set open [lsearch -all -inline -not -exact $open $current]
+      if {$current == $last} {
+        break
+      }
+      lassign [lindex $nodes $current] x y
+      for {set next 1} {$next <= $last} {incr next} {
+        lassign [lindex $nodes $next] next_x next_y
+        set hop [expr {abs($next_x - $x) + abs($next_y - $y)}]
+        if {$hop > $span} {
+          continue
+        }
+        set total [expr {[dict get $cost $current] + $hop + ($next == $last ? 0 : $stage_cost)}]
+        if {![dict exists $cost $next] || $total < [dict get $cost $next]} {
+          if {![dict exists $cost $next]} {
+            lappend open $next
+          }
+          dict set cost $next $total
+          dict set previous $next $current
+        }
+      }
+    }
+    if {![dict exists $previous $last]} {
+      return {}
+    }
+    set chain {}
+    set node [dict get $previous $last]
+    while {$node != 0} {
+      set chain [linsert $chain 0 [lindex [lindex $nodes $node] 2]]
+      set node [dict get $previous $node]
+    }
+    return $chain
+  }
+
+  set repeater_span 100.0
+  set stage_cost 20.0
+  set source_reach 20.0
   set repeaters 0
   set long [lsort -unique [dict values $nets]]
   while {[llength $long] > 0} {
@@ -298,30 +393,22 @@ patch {
       continue
     }
 
-    # A spare buffer near the middle of the run, or else a pair of spare inverters near its thirds.
-    set stages {}
-    set buffer [nearest_free $free BUF* [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}] \
-      [expr {$far / 4}]]
-    if {$buffer ne ""} {
-      set stages [list $buffer]
-    } else {
-      set first [nearest_free $free INV* [expr {(2 * $driver_x + $far_x) / 3}] [expr {(2 * $driver_y + $far_y) / 3}] \
-        [expr {$far / 6}]]
-      if {$first ne ""} {
-        set master [[$first getMaster] getName]
-        dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $first]
-        set second [nearest_free $free INV* [expr {($driver_x + 2 * $far_x) / 3}] [expr {($driver_y + 2 * $far_y) / 3}] \
-          [expr {$far / 6}]]
-        dict lappend free $master $first
-        if {$second ne ""} {
-          set stages [list $first $second]
-        }
-      }
-    }
+    # The shortest chain of free spare buffers from the driver to the furthest load with no hop
+    # longer than repeater_span, each buffer counted as stage_cost of wire, so that a run over a
+    # partition goes round it on the spares of the strips beside it.
+    set stages [buffer_chain $free $driver_x $driver_y $far_x $far_y [ord::microns_to_dbu $repeater_span] \
+      [ord::microns_to_dbu $stage_cost]]
+
+    # Where no chain exists, a spare buffer beside the driver drives the far loads, so that the whole
+    # length hangs on a buffer rather than on an x1 gate or a flop.
     if {[llength $stages] == 0} {
-      puts [format "metal: no free spare buffer or inverter pair lies along %s, which runs %.1f um" [$net getName] \
-        [ord::dbu_to_microns $far]]
-      continue
+      set buffer [nearest_free $free BUF* $driver_x $driver_y [ord::microns_to_dbu $source_reach]]
+      if {$buffer eq ""} {
+        puts [format "metal: no free spare buffer lies along %s, which runs %.1f um" [$net getName] \
+          [ord::dbu_to_microns $far]]
+        continue
+      }
+      set stages [list $buffer]
     }
 
     # The loads beyond the first stage move to the last stage's output, the nearer ones stay on the
@@ -358,7 +445,6 @@ patch {
       $iterm disconnect
       $iterm connect $repeated
     }
-    lappend long $repeated
     incr repeaters [llength $stages]
   }
   close $report

@@ -24,8 +24,12 @@ foreach region [$block getRegions] {
 # which rewrites the chain list of the scan stage.
 set keepouts [spare_keepouts $spare_halo $spare_channel_gap $spare_channel_across]
 file mkdir $::env(LEVEL_DIR)/reports
+if {![info exists spare_strips]} {
+  set spare_strips {}
+  set spare_strip_pitch 0
+}
 set flops [insert_spares $spare_mix $spare_cluster_rows $spare_grid $spare_min_cells $spare_control \
-  $spare_control_flops $keepouts $::env(LEVEL_DIR)/reports/spares.txt]
+  $spare_control_flops $keepouts $::env(LEVEL_DIR)/reports/spares.txt $spare_strips $spare_strip_pitch]
 splice_spare_flops $flops $spare_clock $scan_enable scan_out $::env(LEVEL_DIR)/place/scan_chains.txt
 global_connect
 

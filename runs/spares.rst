@@ -39,10 +39,11 @@ What was added
      - every cell of a 2 x 2 grid, two at the input FIFOs' pointers and at
        the score's counters and the weights
    * - top
-     - 11 (3 with two)
-     - 165, 11 of them flops
+     - 17 (3 grid cells with two, 7 along strips)
+     - 272, 17 of them flops, 16 cells a cluster
      - control region at the notch corner (4), result region on the west
-       edge (4), south strip at the register port (3)
+       edge (4), south strip at the register port (2), along u_tile3's
+       west edge (1) and north edge (4), above the fit (2)
 
 Each cluster lies on two adjacent rows, on legal sites, and is locked.
 Detailed placement, the tree builder's legalization and every repair treat
@@ -56,7 +57,8 @@ The stage printed, for the three levels::
 
    spares: 38 clusters of 15 cells, 10 grid cells with two, 0 without room
    spares: 6 clusters of 15 cells, 2 grid cells with two, 0 without room
-   spares: 11 clusters of 15 cells, 3 grid cells with two, 0 without room
+   spares: 17 clusters of 16 cells, 3 grid cells with two, 0 without room
+   spares: 7 of them along strips
 
 ``build/LEVEL/reports/spares.txt`` lists every cluster with its grid cell,
 place and the counts that decided it.
@@ -109,18 +111,20 @@ hold at FF.
      - +31.1
      - +9.3
    * - top, after
-     - 11,917
+     - 12,773
      - 75.6%
-     - 5.0%
-     - +36.5
-     - +8.2
+     - 5.7%
+     - +63.6
+     - +8.6
 
 The tile grew by 1,324 cells, of which 570 are spares. The other 754 are
 repair buffers. The clock tree's repair added 2,317 cells against 2,065, and
 routing's repair 2,970 against 2,473. The timed global placement is the same
 as before, because the spares follow it, and legalization moved cells no
-further (total displacement 9,690 um against 9,522 um). The top's own cell count fell by
-574 in the same way. These are the usual changes of a layout rebuilt on a
+further (total displacement 9,690 um against 9,522 um). The top's row after
+is from its rebuild with the strip clusters and the scan enable tree repair
+(``signoff run signoff/bct.toml --only slack,electrical,structure,placement``,
+all four passed). The top grew by 282 cells, of which 272 are spares. These are the usual changes of a layout rebuilt on a
 perturbed placement, within the SLVT limit of 32% at every level.
 
 Flat timing across the hierarchy, from the project's own check, gives setup
@@ -173,6 +177,7 @@ Checks
      - fit and top pass, tile fails by 1.0 ps (above)
 
 Not run: the rest of the sign-off, the functional ECO stage on the new base
-and the ECO revision's checks. The top's cluster count rests on a grid cell
-of 124 cells against the 100 that a cluster needs, so a different placement
-can give it one cluster less.
+and the ECO revision's checks. The top's south strip has two clusters where
+the first build with spares had three, because in this placement the grid
+cell east of the register port holds fewer than the 100 placed cells that a
+cluster needs.

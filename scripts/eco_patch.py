@@ -317,6 +317,17 @@ class Patch:
         self.resub = None
         self.reach = None
 
+    def save(self):
+        pool = {signature: list(nets) for signature, nets in self.resub.pool.items()} if self.resub else None
+        return (dict(self.cells), dict(self.nets), list(self.new_nets), list(self.connections), set(self.reused), pool)
+
+    def restore(self, saved):
+        cells, nets, new_nets, connections, reused, pool = saved
+        self.cells, self.nets, self.new_nets = dict(cells), dict(nets), list(new_nets)
+        self.connections, self.reused = list(connections), set(reused)
+        if self.resub:
+            self.resub.pool = {signature: list(members) for signature, members in pool.items()}
+
     def within_reach(self, net, anchor):
         # With a reach, a gate's output further than that from the register being patched is built
         # again beside it; registers and ports are taken wherever they are.
@@ -436,6 +447,12 @@ class Resubstitution:
                 continue
             seen.add(current)
             signature = self.patch.signatures.of(eco, self.patch.eco_cache, current)
+            # A net's complement serves a spare inverter or a NAND2 or NOR2 as well as the net. The
+            # layout often carries a signal only inverted, or merged into a wider gate, near its readers.
+            inverse = ~signature & MASK
+            if inverse in self.patch.by_signature and not rare(inverse):
+                for found in self.patch.by_signature[inverse]:
+                    self.add(found, inverse)
             if signature in self.patch.by_signature and not rare(signature):
                 for found in self.patch.by_signature[signature]:
                     self.add(found, signature)
@@ -704,6 +721,10 @@ def main():
         patch.copy(inst, None)
     for inst in added:
         anchor = layout.location[references[inst]]
+        if args.masters and patch.reach is not None:
+            net = placed_cone(patch, eco, layout, inst, anchor)
+            patch.connections.append((inst, "D", net))
+            continue
         if args.masters:
             anchor = reader_centre(eco, layout, inst) or support_centre(eco, layout, eco.pins[inst]["D"]) or anchor
         patch.connections.append((inst, "D", patch.net(eco.pins[inst]["D"], anchor)))
@@ -751,6 +772,30 @@ def main():
     report += [""] + [f"removed  {kind:<10} {count}" for kind, count in sorted(gone.items())]
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report[:7]))
+
+
+def placed_cone(patch, eco, layout, register, anchor):
+    # A new register's cone is first built from nets that run near its readers, so that no new wire
+    # crosses the die. Where the base has no copy of an input there and the cone reaches back to a
+    # register beyond the reach, it is built beside the registers that it reads instead, and the new
+    # register's output is the one net that crosses. Of two cones that both reach far, the one with
+    # fewer far nets is kept.
+    anchors = [centre for centre in (reader_centre(eco, layout, register),
+                                     support_centre(eco, layout, eco.pins[register]["D"])) if centre] or [anchor]
+    saved = patch.save()
+    results = []
+    for centre in anchors:
+        patch.restore(saved)
+        start = len(patch.connections)
+        net = patch.net(eco.pins[register]["D"], centre)
+        nets = {net} | {other for _, _, other in patch.connections[start:]}
+        far = sum(1 for other in nets if other in layout.driver and patch.box_distance(other, centre) > patch.reach)
+        results.append((far, centre))
+        if far == 0:
+            return net
+    _, centre = min(results, key=lambda result: result[0])
+    patch.restore(saved)
+    return patch.net(eco.pins[register]["D"], centre)
 
 
 def reader_centre(eco, layout, register):

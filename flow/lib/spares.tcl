@@ -229,9 +229,10 @@ proc cluster_parts {masters count} {
 # middle of its free room, and a cell that holds at least control_flops registers whose names match
 # the control patterns gets two, one in each half of that room. Each cluster is the mix, given as
 # master and count, on parts_per_cluster adjacent rows. The cells are placed on legal sites and
-# locked, so that later placement, repair and the tree builder leave them where they stand. Returns
-# the spare flops.
-proc insert_spares {mix parts_per_cluster grid min_cells control control_flops keepouts report_file} {
+# locked, so that later placement, repair and the tree builder leave them where they stand. A level
+# that names strips gets clusters along them too. Returns the spare flops.
+proc insert_spares {mix parts_per_cluster grid min_cells control control_flops keepouts report_file
+    {strips {}} {pitch 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
 
@@ -296,6 +297,7 @@ proc insert_spares {mix parts_per_cluster grid min_cells control control_flops k
   set cluster 0
   set dense 0
   set missed 0
+  set centres {}
   set report [open $report_file w]
   puts $report [format "%-8s %-6s %-10s %-10s %-8s %s" cluster cell x_um y_um cells control_registers]
   for {set line 0} {$line < $grid_rows} {incr line} {
@@ -342,46 +344,129 @@ proc insert_spares {mix parts_per_cluster grid min_cells control control_flops k
           incr missed
           continue
         }
-        set counts [dict create]
-        set tie ""
-        set cluster_cells {}
-        foreach members $parts place $places {
-          lassign $place index x
-          set row [lindex $rows $index]
-          set orient [[dict get $row row] getOrient]
-          set y [dict get $row y0]
-          foreach master $members {
-            regexp {^([A-Z0-9]+?)x} [$master getName] -> function
-            set function [string tolower $function]
-            set copy [expr {[dict exists $counts $function] ? [dict get $counts $function] : 0}]
-            dict set counts $function [expr {$copy + 1}]
-            set inst [odb::dbInst_create $block $master spare_c${cluster}_${function}_$copy]
-            $inst setOrient $orient
-            $inst setLocation $x $y
-            $inst setPlacementStatus LOCKED
-            dict lappend row taken [list $x [expr {$x + [$master getWidth]}]]
-            set x [expr {$x + [$master getWidth]}]
-            if {[string match TIELO* [$master getName]]} {
-              set tie $inst
-            }
-            lappend cluster_cells $inst
-          }
-          lset rows $index $row
-        }
-        if {$tie eq ""} {
-          error "the spare mix has no TIELO cell"
-        }
-        set flops [concat $flops [tie_spare_inputs $block $cluster $tie $cluster_cells]]
-        lassign [[lindex $cluster_cells 0] getLocation] x y
+        lassign [build_cluster $block rows $parts $places $cluster] cluster_flops x y
+        set flops [concat $flops $cluster_flops]
+        lappend centres [list $x $y]
         puts $report [format "%-8s %-6s %-10.3f %-10.3f %-8d %d" c$cluster $key [ord::dbu_to_microns $x] \
           [ord::dbu_to_microns $y] $placed $registers]
         incr cluster
       }
     }
   }
+
+  # Strips
+  # A level whose own regions lie far apart names the strips between a block and the die's edge that
+  # the routes between those regions take outside the bus channels (block and side). Clusters stand
+  # along each strip at the pitch, whatever logic it holds, except where a cluster stands within half
+  # a pitch already.
+  set along 0
+  if {[llength $strips] > 0} {
+    set step [ord::microns_to_dbu $pitch]
+    foreach strip $strips {
+      lassign $strip name side
+      lassign [strip_box $block $name $side] sx0 sy0 sx1 sy1
+      set vertical [expr {$sy1 - $sy0 > $sx1 - $sx0}]
+      set length [expr {$vertical ? $sy1 - $sy0 : $sx1 - $sx0}]
+      set count [expr {max(1, round(double($length) / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set offset [expr {int(($index + 0.5) * $length / $count)}]
+        if {$vertical} {
+          set target_x [expr {($sx0 + $sx1) / 2}]
+          set target_y [expr {$sy0 + $offset}]
+          set window [list $sx0 [expr {max($sy0, $target_y - $step / 2)}] $sx1 [expr {min($sy1, $target_y + $step / 2)}]]
+        } else {
+          set target_x [expr {$sx0 + $offset}]
+          set target_y [expr {($sy0 + $sy1) / 2}]
+          set window [list [expr {max($sx0, $target_x - $step / 2)}] $sy0 [expr {min($sx1, $target_x + $step / 2)}] $sy1]
+        }
+        set covered 0
+        foreach centre $centres {
+          lassign $centre x y
+          if {abs($x - $target_x) + abs($y - $target_y) < $step / 2} {
+            set covered 1
+          }
+        }
+        if {$covered} {
+          continue
+        }
+        set places [cluster_place $rows $by_height $widths $target_x $target_y $window]
+        if {$places eq ""} {
+          puts "Warning: no room for a spare cluster on the $side strip of $name"
+          incr missed
+          continue
+        }
+        lassign [build_cluster $block rows $parts $places $cluster] cluster_flops x y
+        set flops [concat $flops $cluster_flops]
+        lappend centres [list $x $y]
+        puts $report [format "%-8s %-6s %-10.3f %-10.3f %-8s %s" c$cluster $name:$side [ord::dbu_to_microns $x] \
+          [ord::dbu_to_microns $y] - -]
+        incr cluster
+        incr along
+      }
+    }
+  }
   close $report
   puts "spares: $cluster clusters of [llength $masters] cells, $dense grid cells with two, $missed without room"
+  if {$along > 0} {
+    puts "spares: $along of them along strips"
+  }
   return $flops
+}
+
+# The strip between a block and the die's bounding edge on one side, as long as the block. The
+# block's halo is a keep-out already.
+proc strip_box {block name side} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no block $name for a spare strip"
+  }
+  set box [$inst getBBox]
+  set die [$block getDieArea]
+  switch $side {
+    north {return [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]}
+    south {return [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]}
+    west {return [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]}
+    east {return [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]}
+  }
+  error "no side $side for a spare strip"
+}
+
+# One cluster on the row places found for its parts, tied and locked. Returns its flops and the
+# place of its first cell.
+proc build_cluster {block rows_name parts places cluster} {
+  upvar $rows_name rows
+  set counts [dict create]
+  set tie ""
+  set cluster_cells {}
+  foreach members $parts place $places {
+    lassign $place index x
+    set row [lindex $rows $index]
+    set orient [[dict get $row row] getOrient]
+    set y [dict get $row y0]
+    foreach master $members {
+      regexp {^([A-Z0-9]+?)x} [$master getName] -> function
+      set function [string tolower $function]
+      set copy [expr {[dict exists $counts $function] ? [dict get $counts $function] : 0}]
+      dict set counts $function [expr {$copy + 1}]
+      set inst [odb::dbInst_create $block $master spare_c${cluster}_${function}_$copy]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      dict lappend row taken [list $x [expr {$x + [$master getWidth]}]]
+      set x [expr {$x + [$master getWidth]}]
+      if {[string match TIELO* [$master getName]]} {
+        set tie $inst
+      }
+      lappend cluster_cells $inst
+    }
+    lset rows $index $row
+  }
+  if {$tie eq ""} {
+    error "the spare mix has no TIELO cell"
+  }
+  set flops [tie_spare_inputs $block $cluster $tie $cluster_cells]
+  lassign [[lindex $cluster_cells 0] getLocation] x y
+  return [list $flops $x $y]
 }
 
 proc room_box {boxes} {

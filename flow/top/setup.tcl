@@ -73,9 +73,11 @@ set place_setup_repair 1                       ;# the buses between the own regi
 # One cluster in each cell of a grid over the die that holds own logic, and two in a cell that holds
 # the register block, the shift, the sequencer, the result's update path or the register port. The
 # channels between partitions carry the buses and get none, and the central channel runs on across
-# the die, past the notch, where the east tiles' buses and half the event pins run.
+# the die, past the notch, where the east tiles' buses and half the event pins run. A fix at the top
+# is mostly decode and select logic in the register block, which remaps onto NAND2 more than onto
+# anything else, so a cluster has three.
 set spare_mix {TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1
-  NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2
   XOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
 set spare_cluster_rows 2
 set spare_halo $macro_halo
@@ -87,3 +89,10 @@ set spare_control_flops 30                     ;# control registers that give a 
 set spare_channel_gap 10.5                     ;# widest gap between partitions that is a channel
 set spare_channel_across {horizontal}
 set spare_clock clk_core
+
+# The own regions lie far apart, and outside the channels the only room between them is along u_tile3's
+# west and north edges, which join the result region to the control region, and above the fit, where
+# the register block's read data registers stand on their way to the register port. Those strips
+# get clusters at a pitch whatever logic they hold.
+set spare_strips {{u_tile3 west} {u_tile3 north} {u_fit north}}
+set spare_strip_pitch 40.0                     ;# between clusters along a strip
