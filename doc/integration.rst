@@ -10,8 +10,10 @@ integration sees only the top, with its outline, pins, bumps, clocks, resets
 and views. Port behaviour and the register map are given in the interface
 specification.
 
-The block ships in two revisions, the base and the ECO revision of the tile.
-Both have the same outline, pins, bumps and top-level layout.
+The block ships in three revisions: the base, the ECO revision of the tile
+and the metal revision of the top. All three have the same outline, pins and
+bumps. The ECO revision has the base's top-level layout, and the metal
+revision differs from the base in the top's metal and via layers alone.
 
 Outline and orientation
 -----------------------
@@ -519,15 +521,18 @@ run on the block.
 Views
 -----
 
-``make handoff`` routes every level, runs the ECO stage of the tile and
-collects the views in ``build/handoff/REVISION/LEVEL/``. REVISION is
-``base`` or ``eco`` and LEVEL is ``bct_tile``, ``bct_fit`` or ``bct``. The
-``eco`` folders hold the ECO tile, the base's fit and the ECO top. Every
+``make handoff`` routes every level, runs the ECO stage of the tile and the
+metal stage of the top, and collects the views in
+``build/handoff/REVISION/LEVEL/``. REVISION is ``base``, ``eco`` or
+``metal`` and LEVEL is ``bct_tile``, ``bct_fit`` or ``bct``. The ``eco``
+folders hold the ECO tile, the base's fit and the ECO top, and the
+``metal`` folders the base's tile and fit and the metal top. Every
 view comes from the level's final routed database, and each folder also has
 a ``manifest.txt`` with the checksum of every file in it. The ECO tile's
 folder also holds, in ``eco/``, the RTL patch of the revision, the list of
 cells and connections that its stage applied (``patch.txt``, with the
-report ``patch.rpt``) and the stage script.
+report ``patch.rpt``) and the stage script. The metal top's folder holds the
+same for its stage, with the mask change list.
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +584,9 @@ report ``patch.rpt``) and the stage script.
        on the routed level with the slow and fast corners loaded and
        written out again with every object resolved. The port delays name
        their reference register (``-reference_pin``), the register nearest
-       the mean clock arrival at both corners, so the files need none of the
-       procedures that ``constraints/`` sources.
+       the mean clock arrival at both corners of the base layout, so the
+       files need none of the procedures that ``constraints/`` sources. A
+       later revision keeps the base's reference and budgets.
 
 ECO revision
 ------------
@@ -614,8 +620,8 @@ configuration.
    * - tile database, DEF, GDS, netlist, timing views, SPEF
      - differ
    * - tile SDC
-     - differs only in the reference register of the port delays, since
-       the new flops move the mean clock arrival
+     - the same port budgets, counted from the base's reference register
+       (record "Port budgets between revisions")
    * - tile LEF abstract
      - the same
 
@@ -629,11 +635,44 @@ The two revisions are told apart as follows:
   revision, as long as no bin count and no score saturates. ``DROPPED`` and
   ``FRAMES`` count events and frames in both revisions.
 - Not by a register. ``ID`` reads revision 1 in both (0xBC700108 at
-  ``LANES`` = 8), and no other register shows the change.
+  ``LANES`` = 8), and no other register shows the change. The metal
+  revision reads revision 2.
 
 The ECO's new flops join a leaf of their own accumulate unit's gated clock
 and are spliced into the nearest scan chain, so the tile's chains differ
 between the revisions and scan patterns must be made for each.
+
+Metal revision
+--------------
+
+The metal revision is made on the base's final top in metal alone, as a fix
+after tape-out would be. ``ID`` reads revision 2 (0xBC700208 at ``LANES`` =
+8), and ``STATUS[2]`` tells whether the last loop update of the de-scan shift
+was clamped at -512 or 511 (interface specification, Revisions). The tiles
+and the fit are the base's. The new gates and the one new flop are spare
+cells of the base top, rewired, and only the changed nets are routed again,
+so every cell, filler and base layer stays as it is and only metal and via
+masks change. The mask change list, the spares used and the timing are in
+the record "Metal revision of the top". ``make bct_metal-gds`` builds it
+from the base's final top, and ``signoff/bct_metal.toml`` is its sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base and metal revision
+   * - top LEF, pins, bumps, outline, placement, fillers
+     - the same
+   * - top database, DEF, netlist, SPEF, GDS
+     - differ in the wiring and connections of the patched nets
+   * - top SDC
+     - the same port budgets, counted from the base's reference register
+   * - tile and fit views
+     - the base's
+
+The spare flop that holds the flag is already on a leaf of the ungated core
+clock and in a scan chain, so the chains are the base's.
 
 SRAM
 ----

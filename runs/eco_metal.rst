@@ -1,0 +1,227 @@
+Metal revision of the top
+=========================
+
+The metal revision reads revision 2 in ``ID`` [15:8] and adds ``STATUS[2]``
+(shift clamped), which every loop update of the shift writes with whether
+that update was clamped on either axis. The RTL change is
+``eco/metal_revision.patch``: one register, ``u_result.shift_clamped_q``,
+and the read mux bits of ``STATUS`` and ``ID``. It is built on the base
+top's final database, with the spare cells of the base and nothing else:
+no cell is added, moved, resized or removed. ``make bct_metal-gds`` runs the
+stage, from the patched synthesis to the GDS, the wiring check against the
+base and the mask list.
+
+This record covers the build on the base top with the spare change of the
+same commit (the top's SPARES settings, 17 clusters), and with the scan
+enable tree repair of ``flow/lib/repair.tcl`` at every level.
+
+Patch
+-----
+
+``scripts/eco_patch.py`` found three changed registers and one new one::
+
+   registers_changed      3
+   registers_added        1
+   cells_added            15
+   flops_added            1
+   gates_added            14
+   cells_removed          0
+   nets_reused            14
+
+   changed  u_reg_block.read_data_q\[2\]$_DFF_P_
+   changed  u_reg_block.read_data_q\[8\]$_DFF_P_
+   changed  u_reg_block.read_data_q\[9\]$_DFF_P_
+   added    u_result.shift_clamped_q$_DFFE_PP_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Cells
+     - Function
+   * - ``SDFHx1``
+     - 1
+     - the shift clamped register
+   * - ``XOR2x2``
+     - 2
+     - overflow of the update on each axis (bits 10 and 9 differ)
+   * - ``OAI21x1``
+     - 3
+     - the register's next state, the clamp of either axis, ``STATUS[2]``
+       into the read data
+   * - ``NAND2x1``
+     - 4
+     - the loop update's valid with the core reset, and ``ID`` [8] and [9]
+   * - ``NOR2x1``
+     - 2
+     - hold of the register, ``ID`` [8]
+   * - ``INVx1``
+     - 3
+     - polarity
+
+The register and its cone stand in the control region at the notch corner,
+beside the read mux, and read copies of the update and its valid that the
+base already carries there from the result region for the shift register.
+The valid exists there only inverted and merged into a wider gate, so the
+patch takes the inverted copy (``net4043``, from the OR of ``r3_loop_q`` and
+``r3_valid_q`` in the central channel) into a spare NAND2.
+
+Spares used
+-----------
+
+Distance is from the spare to the nearest pin of the base on the furthest
+of its nets, wire the sum over its nets (``reports/metal_spares.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares
+     - Distance (um)
+     - Wire (um)
+   * - c5, control region (233.0, 135.8)
+     - ``SDFHx1``, 2 ``OAI21x1``, 2 ``INVx1``, ``NOR2x1``, ``XOR2x2``,
+       ``NAND2x1``
+     - 0.0 to 18.3, and 69.0 for the NAND2
+     - 0.8 to 37.4, and 70.6
+   * - c6, control region (233.0, 156.6)
+     - 3 ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``XOR2x2``, ``OAI21x1``
+     - 0.0 to 43.8, and 64.4 for the OAI21
+     - 0.6 to 93.6, and 110.3
+
+The two long ones are fixed by the floorplan. The NAND2 taps the inverted
+valid where its wire ends, at the channel between u_tile3 and the fit, and
+the OAI21 drives ``read_data_q[2]``, which stands in that channel too, 64 um
+from the nearest spare. In the base an ``AND3x1`` at the read mux drives the
+same 51 um to an inverter beside that register, and the channel, where
+spares are kept out, is the only difference. None of the 7 clusters along
+the strips was needed by this patch, and no repeater was placed. The three
+read data registers now take their next state from the patch, so their old
+last gates, with the hold buffer of ``read_data_q[2]``, stay in place unread
+(``--keep-unread``). Hold at FF still has +8.6 ps at its worst, on a path
+that the patch does not touch.
+
+Nets rerouted
+-------------
+
+34 nets changed: 14 new nets of the patch and 20 nets of the base whose pins
+changed, among them the three old next-state nets of the read data
+registers, the two tie nets of c5 and c6 and the spare flop's scan link,
+which now also carries the flag. Every other net keeps its wiring exactly
+(``reports/metal_wiring.txt``)::
+
+   nets_base                  13046
+   nets_metal                 13060
+   nets_changed_by_patch      34
+   nets_rerouted              20
+   nets_added                 14
+   nets_removed               0
+   nets_rewired_outside       0
+   special_nets_changed       0
+
+The router left 0 markers and no antenna violation. The mask list
+(``runs/mask_changes_metal.txt``) shows M1 to M7 and V1 to V6 changed, 580
+via placements and no cell placement, and no base layer changed.
+
+Timing before and after
+-----------------------
+
+Stage figures are the flow's own (``reports/6_final.txt`` of the base and
+``reports/5_2_detail.txt`` of the revision). Sign-off figures are from
+``signoff run ... --only``: ``slack,electrical,structure,placement`` on the
+base top and
+``frozen,equiv,rtl,slack,electrical,routing,antenna,structure,placement,clocks``
+on the metal top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base top
+     - Metal top
+   * - setup, func, SS, stage (ps)
+     - +49.4
+     - +41.5
+   * - hold, func, FF, stage (ps)
+     - +9.2
+     - +9.2
+   * - setup, shift, SS, stage (ps)
+     - +228.3
+     - +228.3
+   * - setup, func, SS, sign-off (ps)
+     - +63.6
+     - +57.3
+   * - hold, func, FF, sign-off (ps)
+     - +8.6
+     - +8.6
+   * - setup, shift, SS, sign-off (ps)
+     - +230.1
+     - +230.1
+   * - worst slew, sign-off (ps, limit 320)
+     - 240
+     - 252
+   * - router markers
+     - 0
+     - 0
+
+The metal top's worst setup path is the new read path::
+
+   setup/func/SS: 0.057339 ns (at least 0), u_reg_block.select_read_q[13]$_DFF_P_/QN
+     to u_reg_block.read_data_q[2]$_DFF_P_/D
+
+Its worst slew is ``spare_c5_nand2_0/B``, 252 ps, the inverted valid at the
+end of its 69 um tap. Every part that was run passed: ``SIGNOFF PARTIAL`` with
+9 groups passed and antenna not applicable on the metal top, and 4 groups
+passed on the base top. ``make bct_metal-equiv`` proved the metal top's final
+netlist equal to the patched RTL. ``make checks-metal`` passed: scan shift
+through all 38 chains with the partitions' stubs (3,207 own flops, each read
+16 times, the flag's register among them in its spare's place) and the
+four-state reset check on the patched RTL and on the netlist.
+
+What was hard
+-------------
+
+The first build on this base failed at the spare choice::
+
+   metal: the nearest free spare NAND2x1_ASAP7_75t_R for eco_cell_10, spare_c9_nand2_0,
+   lies 62.6 um outside the box of its pins, beyond the reach of 50.0 um
+
+Three faults of the stage lay behind it, and each is mended in
+``flow/metal.tcl`` or ``scripts/eco_patch.py``.
+
+- A net of the base counted only at its driver. The update's copies run from
+  repeaters in the central channel to the shift register in the control
+  region, so the gate that reads them was sought in the channel, where no
+  spare may stand. A net now counts at every pin, since it can be tapped
+  wherever its wires run.
+- The new register took the place of the register whose clock it shares,
+  ``u_result.swap_count_q[2]`` on the west edge, before its gates were
+  placed, 235 um from its cone and its reader in the control region. An
+  earlier build on another base that got past the spare choice missed setup
+  by 38.9 ps on that crossing. The register now waits for its gates and
+  stands between them.
+- The patch sought a signal only in the polarity that the patched synthesis
+  has. Where the base carries the valid only inverted near the control
+  region, the patch fell back on ``r3_loop_q`` and ``r3_valid_q`` themselves
+  and built a gate with one input on the west edge and one at the notch
+  corner. The spare gates now also take a net's complement.
+
+On the base before the spare change, with two NAND2 a cluster, the patch took
+7 NAND2 and the last one had to go 78 um away to c9, which is why the top's
+clusters now hold three.
+
+A new register whose cone finds no copy of its inputs near its reader is
+built beside the registers it reads instead, and its output then crosses to
+the reader on a chain of spare buffers. A build of that kind on the 50 um
+strip pitch missed setup by 23.8 ps on a chain of six buffers through the
+west and north strips (about 500 um round u_tile3), and the direct run over
+u_tile3 with one buffer at its source left 526 ps of slew. On this base the
+cone found its copies, so neither was used, but a base whose repair buffers
+fall otherwise can need them.
+
+Not run
+-------
+
+The rest of the sign-off of both tops (bench, coverage, mutants, gate-level
+runs, power, IR drop, DRC, LVS and the record), the mask check on a GDS with
+a moved cell and flat timing of the metal revision across the hierarchy.
