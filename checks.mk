@@ -203,6 +203,12 @@ eco_FLAT_PARTITIONS := u_tile0:bct_tile_eco u_tile1:bct_tile_eco u_tile2:bct_til
 base_FLAT_REPORTS := $(bct_DIR)/reports
 eco_FLAT_REPORTS := $(bct_eco_DIR)/reports
 
+# The metal revision has the base's partitions under its own final top.
+metal_FLAT_PARTITIONS := $(base_FLAT_PARTITIONS)
+metal_FLAT_REPORTS := $(bct_metal_DIR)/reports
+metal_FLAT_TOP_NETLIST := $(bct_metal_DIR)/final/6_final.v
+metal_FLAT_TOP_SPEF := $(bct_metal_DIR)/final/6_final.spef
+
 # The margin between the levels' clock trees that the constraints note derives from the port budgets.
 PORT_SKEW_LIMIT := 89.1
 
@@ -233,10 +239,12 @@ flat_masters = $(sort $(foreach entry,$($(1)_FLAT_PARTITIONS),$(word 2,$(subst :
 
 # $(1) revision
 define flat_revision
-$(1)_FLAT_DIR := $(CHECKS_DIR)/$(if $(filter eco,$(1)),bct_eco,bct)/flat/$(notdir $(FLAT_TOP_STAGE))
-$(1)_FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+$(1)_FLAT_DIR := $(CHECKS_DIR)/$(if $(filter eco metal,$(1)),bct_$(1),bct)/flat/$(notdir $(FLAT_TOP_STAGE))
+$(1)_FLAT_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
+$(1)_FLAT_TOP_SPEF ?= $(FLAT_TOP_SPEF)
+$(1)_FLAT_INPUTS := $$($(1)_FLAT_TOP_NETLIST) $$($(1)_FLAT_TOP_SPEF) \
   $(foreach master,$(call flat_masters,$(1)),$($(master)_DIR)/final/6_final.v $($(master)_DIR)/final/6_final.spef)
-$(1)_FLAT_ENV = FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+$(1)_FLAT_ENV = FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_NETLIST=$$($(1)_FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$($(1)_FLAT_TOP_SPEF) \
   FLAT_PARTITION_NETLISTS="$(foreach master,$(call flat_masters,$(1)),$($(master)_DIR)/final/6_final.v)" \
   FLAT_PARTITION_SPEFS="$(foreach entry,$($(1)_FLAT_PARTITIONS),$(word 1,$(subst :, ,$(entry))) $($(word 2,$(subst :, ,$(entry)))_DIR)/final/6_final.spef)" \
   FLAT_PARTITIONS="$(FLAT_INSTANCES)"
@@ -279,18 +287,23 @@ $$($(1)_FLAT_DIR)/skew_$(2)/pass: $$($(1)_FLAT_DIR)/stamps/skew_$(2).stamp
 	touch $$@
 endef
 
-$(foreach revision,base eco,$(eval $(call flat_revision,$(revision))))
-$(foreach revision,base eco,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+FLAT_REVISIONS := base eco $(if $(filter final/6_final,$(FLAT_TOP_STAGE)),metal)
+$(foreach revision,$(FLAT_REVISIONS),$(eval $(call flat_revision,$(revision))))
+$(foreach revision,$(FLAT_REVISIONS),$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
   $(eval $(call flat_rules,$(revision),$(corner),$(mode))))))
-$(foreach revision,base eco,$(foreach corner,$(FLAT_CORNERS),$(eval $(call skew_rules,$(revision),$(corner)))))
+$(foreach revision,$(FLAT_REVISIONS),$(foreach corner,$(FLAT_CORNERS),$(eval $(call skew_rules,$(revision),$(corner)))))
 
-.PHONY: flat-timing port-skew checks-routed flat-timing-eco port-skew-eco checks-routed-eco
+.PHONY: flat-timing port-skew checks-routed flat-timing-eco port-skew-eco checks-routed-eco flat-timing-metal \
+  port-skew-metal checks-routed-metal
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(base_FLAT_DIR)/$(corner)_$(mode)/pass))
 port-skew: $(foreach corner,$(FLAT_CORNERS),$(base_FLAT_DIR)/skew_$(corner)/pass)
 checks-routed: flat-timing port-skew
 flat-timing-eco: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eco_FLAT_DIR)/$(corner)_$(mode)/pass))
 port-skew-eco: $(foreach corner,$(FLAT_CORNERS),$(eco_FLAT_DIR)/skew_$(corner)/pass)
 checks-routed-eco: flat-timing-eco port-skew-eco
+flat-timing-metal: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(metal_FLAT_DIR)/$(corner)_$(mode)/pass))
+port-skew-metal: $(foreach corner,$(FLAT_CORNERS),$(metal_FLAT_DIR)/skew_$(corner)/pass)
+checks-routed-metal: flat-timing-metal port-skew-metal
 
 # METAL REVISION'S RUN ON THE BASE
 # The metal revision's own run must fail on the base RTL, and only on its ID and STATUS reads, which

@@ -123,6 +123,14 @@ The router left 0 markers and no antenna violation. The mask list
 (``runs/mask_changes_metal.txt``) shows M1 to M7 and V1 to V6 changed, 580
 via placements and no cell placement, and no base layer changed.
 
+The mask check was seen to fail once on a bad input: a copy of the base
+top's GDS with one ``INVx1_ASAP7_75t_R`` of the top moved by 0.216 um
+(a throwaway klayout script) against the base itself::
+
+   placements changed:  0 of vias, 2 of cells
+   base layers changed: Active BOUNDARY GCut Gate LIG LISD Nselect P_SUB Pselect SDT V0 fin well
+   verdict:             FAIL
+
 Timing before and after
 -----------------------
 
@@ -223,5 +231,6 @@ Not run
 -------
 
 The rest of the sign-off of both tops (bench, coverage, mutants, gate-level
-runs, power, IR drop, DRC, LVS and the record), the mask check on a GDS with
-a moved cell and flat timing of the metal revision across the hierarchy.
+runs, power, IR drop, DRC, LVS and the record) and flat timing of the metal
+revision across the hierarchy. The whole sign-off of the metal top is in
+``runs/signoff.csv`` and the run table.
