@@ -28,9 +28,9 @@ def read_pending(path):
     return keys
 
 
+# The project's own keys carry no colon, so that the sign-off leaves them alone: LEVEL_stage_CHECK.
 def listed(pending, level, check):
-    return f"{level}:{check}" in pending or any(
-        key.startswith(f"{level}:{check}:") for key in pending)
+    return f"{level}_stage_{check}" in pending
 
 
 def number(figures, key, path):
