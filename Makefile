@@ -44,6 +44,7 @@ corner_libs = $(call cell_libs,$(LIB_CORNER_$(1))) $(SRAM_LIB)
 # The ECO revision's sets keep the names of the modules they stand for.
 VIEW_LEVEL_bct_tile_eco := bct_tile
 VIEW_LEVEL_bct_eco := bct
+VIEW_LEVEL_bct_metal := bct
 view_level = $(or $(VIEW_LEVEL_$(1)),$(1))
 view_lef = $(BUILD)/$(1)/views/$(call view_level,$(1)).lef
 view_lib = $(BUILD)/$(1)/views/$(call view_level,$(1))_$(2).lib

@@ -153,8 +153,8 @@ $(METAL_MASKS): $(bct_metal_DIR)/stamps/masks.stamp
 	mv $@.new $@
 
 # VIEWS AND HAND-OFF
-# The revision's view set keeps the name of the module it stands for.
-VIEW_LEVEL_bct_metal := bct
+# The revision's view set keeps the name of the module it stands for (VIEW_LEVEL_bct_metal, set
+# with the others in the Makefile, whose port budget rules need it first).
 $(eval $(call view_rules,bct_metal,$(bct_metal_DIR),bct,$(PARTITIONS)))
 $(eval $(call extraction_rules,$(bct_metal_DIR),bct))
 $(eval $(call handoff_sdc_rules,bct_metal,$(bct_metal_DIR),bct,$(PARTITIONS),bct))
