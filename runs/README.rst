@@ -430,6 +430,149 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 12,491
      - 94,414
+   * - `pin plan <pin_plan.rst>`_
+     - 2aeae77
+     - tile
+     - routed
+     - +0.4
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 58,108
+     - 16,829
+   * - `pin plan <pin_plan.rst>`_
+     - 2aeae77
+     - fit
+     - routed
+     - +1.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,335
+     - 1,911
+   * - `pin plan <pin_plan.rst>`_
+     - 2aeae77
+     - top
+     - routed
+     - +54.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 11,292
+     - 94,414
+   * - `spares <spares.rst>`_
+     - 5ad5694
+     - tile
+     - sign-off slack
+     - -1.0
+     - 
+     - +3.8
+     - 0
+     - 0
+     - 59,424
+     - 16,829
+   * - `port budgets <port_budgets.rst>`_
+     - 944b582
+     - tile, ECO revision
+     - sign-off slack
+     - +3.5
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 58,183
+     - 16,829
+   * - `scan enable slew <scan_enable_slew.rst>`_
+     - ba35c31
+     - tile
+     - sign-off slack and electrical
+     - +3.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 58,950
+     - 16,829
+   * - `metal revision <eco_metal.rst>`_
+     - 84fa7c8
+     - top, metal revision
+     - sign-off parts
+     - +57.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,773
+     - 94,414
+   * - `sign-off, bct_tile <signoff_spares.rst>`_
+     - 2c0d245
+     - tile
+     - SIGNOFF PASS
+     - +3.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 58,913
+     - 16,829
+   * - sign-off, bct_fit
+     - 2c0d245
+     - fit
+     - SIGNOFF PASS
+     - +1.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,514
+     - 1,911
+   * - sign-off, bct_tile-eco
+     - 2c0d245
+     - tile, ECO revision
+     - SIGNOFF PASS
+     - +2.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 58,996
+     - 16,829
+   * - sign-off, bct
+     - 2c0d245
+     - top
+     - SIGNOFF OPEN (mutants)
+     - +63.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,773
+     - 94,414
+   * - sign-off, bct-eco
+     - 2c0d245
+     - top, ECO revision
+     - SIGNOFF OPEN (mutants)
+     - +63.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,773
+     - 94,414
+   * - sign-off, bct-metal
+     - 2c0d245
+     - top, metal revision
+     - SIGNOFF FAIL (mutants, row added during the run)
+     - +57.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,773
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`__,
 `tile <bct_tile_placed.png>`__, `fit <bct_fit_placed.png>`__. Routed:
