@@ -493,9 +493,9 @@ central channel across the whole die, because the buses cross them.
        column (shadow) and two cells at the pin edge
    * - fit
      - 2 x 2 over the core
-     - 6
-     - 90, 6 flops
-     - 1.2%
+     - 7
+     - 105, 7 flops
+     - 1.4%
      - 40 or more FIFO pointer, arrival, score counter, centre state or
        weight registers: the input FIFOs' corner and the score's
    * - top

@@ -69,7 +69,12 @@ with the same five survivors in all three (13, 14, 15, 18 and 26)::
 
 The metal top's row in ``signoff/pending`` was added while its run was
 going, so that run did not read it and gave SIGNOFF FAIL where the other
-tops give OPEN. {METAL_MUT} Its ``[frozen]`` check passed with 0 cells
+tops give OPEN. The mutant check run alone afterwards with the row
+(``signoff run signoff/bct_metal.toml --only mutants``) gave::
+
+   SIGNOFF PARTIAL bct-metal (not signed off): 0 passed; open: mutants
+
+Its ``[frozen]`` check passed with 0 cells
 added, moved, resized or removed and 34 nets rerouted, and its control-logic
 draw caught 95%, as on the other tops.
 

@@ -34,10 +34,10 @@ What was added
        column (queues, beat FIFO, split, event ports), the east column
        (shadow) and at the pin edge over the threshold ports and the shadow
    * - fit
-     - 6 (2 with two)
-     - 90, 6 of them flops
-     - every cell of a 2 x 2 grid, two at the input FIFOs' pointers and at
-       the score's counters and the weights
+     - 7 (3 with two)
+     - 105, 7 of them flops
+     - every cell of a 2 x 2 grid, two at the input FIFOs' pointers, at the
+       score's counters and the weights, and in the south-west cell
    * - top
      - 17 (3 grid cells with two, 7 along strips)
      - 272, 17 of them flops, 16 cells a cluster
@@ -48,7 +48,7 @@ What was added
 Each cluster lies on two adjacent rows, on legal sites, and is locked.
 Detailed placement, the tree builder's legalization and every repair treat
 the spares as fixed cells, and routing connects the tie nets and the scan
-links. The gates, the tie cells and the tie nets carry dont_touch. The 59
+links. The gates, the tie cells and the tie nets carry dont_touch. The 62
 spare flops are on the free-running ``clk_core`` tree and in the chains.
 The stage rewrites the chain list, and drops the entries of an earlier run
 of the stage first, so that it repeats on its own input.
@@ -56,7 +56,7 @@ of the stage first, so that it repeats on its own input.
 The stage printed, for the three levels::
 
    spares: 38 clusters of 15 cells, 10 grid cells with two, 0 without room
-   spares: 6 clusters of 15 cells, 2 grid cells with two, 0 without room
+   spares: 7 clusters of 15 cells, 3 grid cells with two, 0 without room
    spares: 17 clusters of 16 cells, 3 grid cells with two, 0 without room
    spares: 7 of them along strips
 
@@ -151,6 +151,11 @@ sign-off reads them 1 ps worse, where the release's layout had landed 4.9 ps
 better. The miss is the margin of that squeeze rather than an effect of the
 spares, but it stands, and the tile does not pass its slack check on this
 layout.
+
+The tile was laid out again with the pin plan (commit 2aeae77) and the scan
+enable repair (commit ba35c31), and its whole sign-off then passed with
+setup +3.0 ps and hold +2.3 ps (``runs/signoff_spares.rst``). The fit's
+spares on that layout are 7 clusters (105 cells) where this run had 6.
 
 Checks
 ------
