@@ -9,7 +9,7 @@ bct,exceptions,16
 bct,hold_slack_ns,0.008634
 bct,max_delays_ns,0.7
 bct,period_ns,0.7407
-bct,power_mw,353.667
+bct,power_mw,356.017
 bct,setup_slack_ns,0.063583
 bct,synth_cells,7302
 bct,timed_endpoints,15094
@@ -24,7 +24,7 @@ bct-eco,exceptions,16
 bct-eco,hold_slack_ns,0.008634
 bct-eco,max_delays_ns,0.7
 bct-eco,period_ns,0.7407
-bct-eco,power_mw,353.67
+bct-eco,power_mw,356.02
 bct-eco,setup_slack_ns,0.063583
 bct-eco,synth_cells,7302
 bct-eco,timed_endpoints,15094
@@ -39,7 +39,7 @@ bct-metal,exceptions,16
 bct-metal,hold_slack_ns,0.008634
 bct-metal,max_delays_ns,0.7
 bct-metal,period_ns,0.7407
-bct-metal,power_mw,353.668
+bct-metal,power_mw,356.018
 bct-metal,setup_slack_ns,0.057339
 bct-metal,synth_cells,9170
 bct-metal,timed_endpoints,15096

@@ -96,10 +96,12 @@ Changes in the figures:
   um), where the strip's clusters of spares and the result registers stand.
   VDD's worst stays at 7.85 mV (1.12%). Both are within the 1.4% share of
   the top.
-- The tops still count each tile at 87.3 mW and the fit at 0.87 mW
-  (``[power] macro_mw`` of the top configurations, from release 1.2), where
-  the tile's own run now gives 87.9 mW and the fit's 0.82 mW. The top's
-  power and drop are therefore low by about 0.6% of the tiles' current.
+- The tops' whole runs counted each tile at 87.3 mW and the fit at 0.87
+  mW (``[power] macro_mw`` of the top configurations, from release 1.2),
+  where the tile's own run now gives 87.9 mW and the fit's 0.82 mW. The
+  three top configurations were set to the new figures, and their power
+  and drop were run again with ``--only power,ir --record``: 356.0 mW (from
+  353.7) and 1.33% on each top, VSS still the worse rail.
 
 The flow's own stage figures of the routed tile read -0.1 ps of setup at SS
 and those of the ECO tile -2.0 ps, against +3.0 and +2.8 ps in these runs.
