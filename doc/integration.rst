@@ -391,15 +391,15 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The power of each level is given two ways, both from the clean
-``make signoff`` run of commit 247ab43 (release 1.2, record "Sign-off of
-release 1.2") at TT on the bench's workload. In that workload every SRAM is
-active. In each tile one buffer of four SRAMs accumulates while the other
-streams and is cleared behind its last pass, and the two swap at every frame,
-so all eight SRAMs of a tile read and write.
+``make signoff`` run of release 1.3 (record "Sign-off of release 1.3") at TT
+on the bench's workload. In that workload every SRAM is active. In each tile
+one buffer of four SRAMs accumulates while the other streams and is cleared
+behind its last pass, and the two swap at every frame, so all eight SRAMs of
+a tile read and write.
 
 - The sign-off's figure counts each SRAM at its own Liberty power (7.4 mW on
   the workload, from the typical-only model) plus 1.2 mW, so 8.6 mW a macro.
-  At the top it counts each tile at 87.3 mW and the fit at 0.87 mW, as their
+  At the top it counts each tile at 87.9 mW and the fit at 0.82 mW, as their
   own runs gave them, on top of the top's own cells. These figures are
   estimates.
 - The specification's Power section takes each active SRAM as 1.2 mW. The
@@ -415,32 +415,37 @@ so all eight SRAMs of a tile read and write.
      - Cells (mW)
      - Cells plus 1.2 mW an SRAM (mW)
    * - tile
-     - 87.3 (estimate)
+     - 87.9 (estimate)
      - 68.9 (estimate)
-     - 18.4
-     - 28.0
+     - 19.0
+     - 28.6
    * - ECO tile
-     - 87.4 (estimate)
+     - 87.9 (estimate)
      - 68.9 (estimate)
-     - 18.5
-     - 28.1
+     - 19.1
+     - 28.7
    * - fit
-     - 0.87
+     - 0.82
      - none
-     - 0.87
-     - 0.87
+     - 0.82
+     - 0.82
    * - top
-     - 353.5 (estimate)
+     - 356.0 (estimate)
      - 275.5 (estimate)
-     - 78.1, 3.4 of it the top's own
-     - 116.5
+     - 80.4, 3.6 of it the top's own
+     - 118.8
    * - ECO top
-     - 353.5 (estimate)
+     - 356.0 (estimate)
      - 275.5 (estimate)
-     - 78.3, 3.4 of it the top's own
-     - 116.7
+     - 80.7, 3.6 of it the top's own
+     - 119.1
+   * - metal top
+     - 356.0 (estimate)
+     - 275.5 (estimate)
+     - 80.4, 3.6 of it the top's own
+     - 118.8
 
-The ECO top's sign-off counts each tile at the base tile's 87.3 mW, and its
+The ECO top's sign-off counts each tile at the base tile's 87.9 mW, and its
 cells and SRAM columns take the ECO tile's own run. ``scripts/power_split.py``
 prints both figures from a sign-off folder, and fails when the run has no
 power figures. A top needs its partitions' folders too::
@@ -456,7 +461,7 @@ the partitions' supply pins, and each partition 0.6% from its pins to its
 cells, because the drops add. Every drop figure uses the larger current, the
 sign-off's. The top's share is checked with each partition drawing its whole
 power from its own sign-off run on the workload, as the specification's Power
-section sets it (87.3 mW a tile and 0.87 mW for the fit, 353.5 mW counted in
+section sets it (87.9 mW a tile and 0.82 mW for the fit, 356.0 mW counted in
 all).
 
 .. list-table::
@@ -466,19 +471,21 @@ all).
      - VDD
      - VSS
    * - top, bumps to the partitions' supply pins
-     - 1.12% (7.85 mV, at ``u_tile2``)
-     - 1.08% (7.58 mV, at ``u_tile3``)
+     - 1.13% (7.91 mV, at ``u_tile2``)
+     - 1.33% (9.34 mV, at the west strip beside ``u_tile3``)
    * - tile
-     - 0.41%
-     - 0.41%
+     - 0.47% (3.26 mV)
+     - 0.45% (3.17 mV)
    * - fit
-     - 0.15%
-     - 0.24%
+     - 0.25% (1.73 mV)
+     - 0.26% (1.79 mV)
 
-The top's figures are from the record "Static IR drop of the top". A cell of
-a tile therefore sees at most about 1.53% on VDD and 1.49% on VSS. The SRAM
-part of the tiles' power is an estimate (see the SRAM section), and so is
-every drop that includes it.
+The figures are from the sign-off runs of release 1.3 (record "Sign-off of
+release 1.3"). The ECO tile reads the same as the base tile to 0.01 mV, and
+the ECO and metal tops the same as the base top. A cell of a tile therefore
+sees at most about 1.60% on VDD and 1.79% on VSS. The SRAM part of the tiles'
+power is an estimate (see the SRAM section), and so is every drop that
+includes it.
 
 Routing layers
 --------------
@@ -513,7 +520,7 @@ straps over the whole die, and the M8 and M9 mesh covers the whole L, so no
 chip-level wire may cross the block. The notch is outside the outline and
 free on every layer (see the abstract under Views).
 
-The routed top holds 12,491 cells. Its long buses between the partitions
+The routed top holds 12,773 cells. Its long buses between the partitions
 carry no buffers against crosstalk, because the router's repair is set to
 add none (record "Repair buffers of the top"). No crosstalk analysis has been
 run on the block.
@@ -594,10 +601,10 @@ ECO revision
 In the ECO revision the bank update adds the event's multiplicity (1 to 3,
 saturating at 255) to the bin instead of 1. The multiplicity already crosses
 the tile ports in both revisions. The change is a scripted stage on the
-base's final tile (record "Functional ECO of the tile"). The patch adds 327
-cells beside the macros (eight flops and 319 gates) and timing repair adds
-one buffer, so 328 cells are added in all, 0.56% of the tile's 58,100 cells
-against the 2% allowed. The patch removes 245 cells of the base and moves
+base's final tile (record "Functional ECO of the tile"). On the base of
+release 1.3 the patch adds 328 cells beside the macros (eight flops and 320
+gates) and timing repair adds none, 0.56% of the tile's 58,913 cells against
+the 2% allowed. The patch removes 245 cells of the base and moves
 none. The ECO tile's final netlist is proved equivalent to the patched RTL.
 
 The tile keeps the module name ``bct_tile``, its pins, its abstract and its
@@ -714,13 +721,11 @@ points remain:
   (16,460 in the tile, 9,464 in the fit).
 - ASAP7 has no LVS deck, so the sign-off traces the GDS's metal and vias to
   the cells' pins instead.
-- The tile alone meets hold at FF by only 0.6 ps, on a ``cfg_threshold``
-  port path (1.4 ps in the ECO tile). Its constraints let the port change
-  0 ps after the tile's mean clock arrival. At the top the input comes from
-  a channel register beside the tile's pins, whose clock to output and one
-  inverter come on top of that, while its clock leads the tile's port
-  register by about 35 ps. Read flat, the worst of all 512
-  ``cfg_threshold`` bits meets hold at FF by 35.5 ps (record "Flat timing
-  of the top").
+- The tile alone meets hold at FF by only 2.3 ps, on its ``rst_n`` port
+  path (2.5 ps in the ECO tile). Its constraints let the port change 0 ps
+  after the tile's mean clock arrival, where at the top the input comes from
+  the top's reset register, whose clock to output and wire come on top of
+  that. Read flat at FF, no endpoint inside a tile has less than 11.2 ps of
+  hold (11.1 ps in the ECO revision), in the flat timing of release 1.3.
 - The bump spacing (see Power grid and bumps) must be agreed with the
   package.
