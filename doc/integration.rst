@@ -11,9 +11,11 @@ and views. Port behaviour and the register map are given in the interface
 specification.
 
 The block ships in three revisions: the base, the ECO revision of the tile
-and the metal revision of the top. All three have the same outline, pins and
-bumps. The ECO revision has the base's top-level layout, and the metal
-revision differs from the base in the top's metal and via layers alone.
+and the metal revision of the top. These notes describe release 1.3, built
+from commit 4d27d15 (record "Sign-off of release 1.3"). All three have the
+same outline, pins and bumps. The ECO revision has the base's top-level
+layout, and the metal revision differs from the base in the top's metal and
+via layers alone.
 
 Outline and orientation
 -----------------------

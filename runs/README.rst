@@ -573,6 +573,72 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 12,773
      - 94,414
+   * - `make signoff, bct_tile, release 1.3 <release_1_3.rst>`_
+     - 4d27d15
+     - tile
+     - SIGNOFF PASS
+     - +3.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 58,913
+     - 16,829
+   * - `make signoff, bct_fit, release 1.3 <release_1_3.rst>`_
+     - 4d27d15
+     - fit
+     - SIGNOFF PASS
+     - +1.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,514
+     - 1,911
+   * - `make signoff, bct, release 1.3 <release_1_3.rst>`_
+     - 4d27d15
+     - top
+     - SIGNOFF OPEN (mutants)
+     - +63.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,773
+     - 94,414
+   * - `make signoff, bct_tile-eco, release 1.3 <release_1_3.rst>`_
+     - 4d27d15
+     - tile, ECO revision
+     - SIGNOFF PASS
+     - +2.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 58,996
+     - 16,829
+   * - `make signoff, bct-eco, release 1.3 <release_1_3.rst>`_
+     - 4d27d15
+     - top, ECO revision
+     - SIGNOFF OPEN (mutants)
+     - +63.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,773
+     - 94,414
+   * - `make signoff, bct-metal, release 1.3 <release_1_3.rst>`_
+     - 4d27d15
+     - top, metal revision
+     - SIGNOFF OPEN (mutants)
+     - +57.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,773
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`__,
 `tile <bct_tile_placed.png>`__, `fit <bct_fit_placed.png>`__. Routed:
