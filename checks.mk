@@ -356,3 +356,35 @@ $(eval $(call check_rules,bct_metal))
 
 .PHONY: checks-metal
 checks-metal: bct_metal-scan-shift bct_metal-xcheck
+
+# POWER BREAKDOWN
+# Read from the sign-off runs of the three levels. Each level's final netlist is read once for its
+# pins and for its leakage with the slow-corner cells.
+POWER_DIR := $(BUILD)/power
+POWER_THREADS ?= 2
+POWER_TILE_RUN ?= $(BUILD)/signoff/bct_tile
+POWER_FIT_RUN ?= $(BUILD)/signoff/bct_fit
+POWER_TOP_RUN ?= $(BUILD)/signoff/bct
+POWER_RUNS = bct_tile:$(POWER_TILE_RUN) bct_fit:$(POWER_FIT_RUN) bct:$(POWER_TOP_RUN)
+POWER_BREAKDOWN := $(POWER_DIR)/breakdown.rst
+
+# $(1) level, $(2) sign-off run folder
+define power_dump_rules
+$(POWER_DIR)/$(1)/leakage.tsv: private THREADS = $(POWER_THREADS)
+$(POWER_DIR)/$(1)/leakage.tsv: $(2)/layout/final.v scripts/power_dump.tcl
+	mkdir -p $$(@D)
+	POWER_LIBS="$(call cell_libs,SS) $$(wildcard $(2)/power/macro*.lib)" POWER_NETLIST=$(2)/layout/final.v \
+	  POWER_TOP=$(1) POWER_OUT=$$(@D) $$(PNR_RUN) scripts/power_dump.tcl > $$(@D)/dump.log 2>&1
+endef
+
+$(foreach entry,$(POWER_RUNS),$(eval $(call power_dump_rules,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
+
+$(POWER_BREAKDOWN): scripts/power_breakdown.py $(foreach entry,$(POWER_RUNS),\
+  $(POWER_DIR)/$(word 1,$(subst :, ,$(entry)))/leakage.tsv $(word 2,$(subst :, ,$(entry)))/report.json \
+  $(word 2,$(subst :, ,$(entry)))/power/instances.tsv)
+	python3 scripts/power_breakdown.py \
+	  $(foreach entry,$(POWER_RUNS),--run $(word 2,$(subst :, ,$(entry))) \
+	  --dump $(POWER_DIR)/$(word 1,$(subst :, ,$(entry)))) --out $@
+
+.PHONY: power-breakdown
+power-breakdown: $(POWER_BREAKDOWN)
