@@ -455,7 +455,7 @@ handoff: routed
 	$(MAKE) handoff-views
 
 handoff-views: $(foreach revision,base eco metal,$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/manifest.txt)) \
-  $(BUDGET_REPORTS)
+  $(BUDGET_REPORTS) handoff-metal-db-check
 
 # CONTINUOUS INTEGRATION
 # The bench with its mutants, then every level through routing, each level held to its placed

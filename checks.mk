@@ -355,7 +355,7 @@ bct_metal_XCHECK_OUTPUTS := $(bct_XCHECK_OUTPUTS)
 $(eval $(call check_rules,bct_metal))
 
 .PHONY: checks-metal
-checks-metal: bct_metal-scan-shift bct_metal-xcheck
+checks-metal: bct_metal-scan-shift bct_metal-xcheck bct_metal-db-check
 
 # POWER BREAKDOWN
 # Read from the sign-off runs of the three levels. Each level's final netlist is read once for its

@@ -96,8 +96,10 @@ $(bct_metal_PATCH) $(bct_metal_DIR)/eco/patch.rpt &: $(bct_metal_DIR)/stamps/pat
 
 # SPARES, REWIRING AND ROUTING
 # The stage maps the patch onto spares in the base's final database, routes the changed nets from a
-# DEF in which every other net is held as special wiring, splices their wiring into the patched DEF
-# and reads it back. Fillers, placement and every other wire stay as they are.
+# DEF in which every other net is held as special wiring, and encodes their routed wires into the
+# patched database. Fillers, placement and every other wire stay as they are. The routed wiring is
+# also spliced into the patched DEF, and the DEF written from the routed database must equal that
+# splice byte for byte, which shows that the encoded wires are the router's.
 METAL_STAGE_ENV = $(bct_metal_ENV) METAL_BASE=$(METAL_BASE).odb METAL_PATCH=$(bct_metal_PATCH)
 METAL_ROUTE := $(bct_metal_DIR)/route
 
@@ -112,8 +114,9 @@ $(METAL_ROUTE)/5_2_detail.odb $(METAL_ROUTE)/5_2_detail.def $(METAL_ROUTE)/metal
 	  --tech-lef $(TECH_LEF) --out $(METAL_ROUTE)/5_1_held.def
 	$(METAL_STAGE_ENV) METAL_STEP=route $(PNR_RUN) flow/metal.tcl 2>&1 | tee $(METAL_ROUTE)/5_1_route.log
 	python3 scripts/metal_wiring.py splice --patched $(METAL_ROUTE)/5_0_patch.def --routed $(METAL_ROUTE)/5_1_routed.def \
-	  --nets $(METAL_ROUTE)/metal_nets.txt --out $(METAL_ROUTE)/5_2_detail.def
+	  --nets $(METAL_ROUTE)/metal_nets.txt --out $(METAL_ROUTE)/5_1_spliced.def
 	$(METAL_STAGE_ENV) METAL_STEP=load $(PNR_RUN) flow/metal.tcl 2>&1 | tee $(METAL_ROUTE)/5_2_detail.log
+	cmp $(METAL_ROUTE)/5_1_spliced.def $(METAL_ROUTE)/5_2_detail.def
 
 # FINAL DATABASE, NETLIST AND PARASITICS
 # The base's fill stays, so the finish finds no gap to fill.
@@ -167,12 +170,32 @@ $(eval $(call handoff_rules,metal,bct_tile,$(bct_tile_DIR),bct_tile,$(bct_tile_D
 $(eval $(call handoff_rules,metal,bct_fit,$(bct_fit_DIR),bct_fit,$(bct_fit_DIR)/final/6_final.gds))
 $(eval $(call handoff_rules,metal,bct,$(bct_metal_DIR),bct_metal,$(bct_metal_DIR)/final/6_final.gds,$(HANDOFF_METAL_FILES)))
 
+# DATABASE FOR THE NEXT FIX
+# The final database and its hand-off copy are the base of the next metal fix. Each must keep
+# dont_touch on the spare gates, ties and tie nets, leave the spare flops free, keep the spares, taps
+# and partitions LOCKED, and keep the supplies' global connections and the routing layers.
+# $(1) report name, $(2) database, $(3) the file whose content stands for it
+define metal_db_check_rules
+$(bct_metal_DIR)/stamps/$(1).stamp: $(3) scripts/check_metal_db.tcl
+$(bct_metal_DIR)/reports/$(1).txt: private THREADS = $$(CHECK_THREADS)
+$(bct_metal_DIR)/reports/$(1).txt: $(bct_metal_DIR)/stamps/$(1).stamp
+	mkdir -p $$(@D)
+	METAL_DB=$(2) METAL_DB_REPORT=$$@.new $$(PNR_RUN) scripts/check_metal_db.tcl 2>&1 | tee $$(@D)/$(1).log
+	mv $$@.new $$@
+endef
+
+$(eval $(call metal_db_check_rules,metal_db,$(bct_metal_DIR)/final/6_final.odb,$(bct_metal_DIR)/final/6_final.odb))
+$(eval $(call metal_db_check_rules,metal_db_handoff,$(HANDOFF_DIR)/metal/bct/bct.odb,\
+  $(HANDOFF_DIR)/metal/bct/manifest.txt))
+
 .PHONY: bct_metal-synth bct_metal-patch bct_metal-route bct_metal-final bct_metal-gds bct_metal-masks \
-  handoff-metal
+  bct_metal-db-check handoff-metal handoff-metal-db-check
 bct_metal-synth: $(bct_metal_NETLIST)
 bct_metal-patch: $(bct_metal_PATCH)
 bct_metal-route: $(METAL_ROUTE)/5_2_detail.odb
 bct_metal-final: $(bct_metal_DIR)/final/6_final.odb
 bct_metal-gds: $(bct_metal_DIR)/final/6_final.gds $(bct_metal_DIR)/reports/metal_wiring.txt $(METAL_MASKS)
 bct_metal-masks: $(METAL_MASKS)
-handoff-metal: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/metal/$(level)/manifest.txt)
+bct_metal-db-check: $(bct_metal_DIR)/reports/metal_db.txt
+handoff-metal-db-check: $(bct_metal_DIR)/reports/metal_db_handoff.txt
+handoff-metal: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/metal/$(level)/manifest.txt) handoff-metal-db-check

@@ -456,6 +456,19 @@ patch {
     }
   }
 
+  # A tie net that lost some of its spares still ties the rest of its cluster, so it takes dont_touch
+  # back for the next fix.
+  foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]] || ![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+
   # Every net whose pins changed loses its wires, and the list names them for the router.
   set file [open $::env(LEVEL_DIR)/route/metal_nets.txt w]
   foreach net [lsort [lmap net [dict keys $touched] {$net getName}]] {
@@ -490,14 +503,165 @@ route {
     error "metal: $antennas antenna violations on the changed nets"
   }
   write_def $::env(LEVEL_DIR)/route/5_1_routed.def
+
+  # WIRING OF THE CHANGED NETS
+  # Each changed net's wire, one net a line, as the steps that the wire decoder reads, so that the
+  # load step can encode it into the patched database. Junctions keep this session's ids, which the
+  # load step maps to its own.
+  set block [ord::get_db_block]
+  set file [open $::env(LEVEL_DIR)/route/metal_nets.txt]
+  set changed [split [string trim [read $file]] "\n"]
+  close $file
+  set opcodes [dict create]
+  foreach kind {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set opcodes [set ::odb::dbWireDecoder_$kind] $kind
+  }
+  set out [open $::env(LEVEL_DIR)/route/5_1_wires.txt w]
+  set decoder [odb::new_dbWireDecoder]
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "metal: the routed DEF has no net $name"
+    }
+    set steps {}
+    if {[$net getWire] ne "NULL"} {
+      $decoder begin [$net getWire]
+      while {[set kind [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+        set rule ""
+        if {$kind in {PATH JUNCTION SHORT VWIRE} && [dict get $opcodes [$decoder peek]] eq "RULE"} {
+          $decoder next
+          set rule [[[$decoder getRule] getNonDefaultRule] getName]
+        }
+        switch $kind {
+          PATH {
+            lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType] $rule]
+          }
+          JUNCTION - SHORT - VWIRE {
+            lappend steps [list [string tolower $kind] [$decoder getJunctionValue] [[$decoder getLayer] getName] \
+              [$decoder getWireType] $rule]
+          }
+          POINT {
+            lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+          }
+          POINT_EXT {
+            lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+          }
+          VIA {
+            lappend steps [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+          }
+          TECH_VIA {
+            lappend steps [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+          }
+          RECT {
+            lappend steps [list rect {*}[$decoder getRect]]
+          }
+          ITERM {
+            set iterm [$decoder getITerm]
+            lappend steps [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+          }
+          BTERM {
+            lappend steps [list bterm [[$decoder getBTerm] getName]]
+          }
+          default {
+            error "metal: the wire of $name has a step $kind that the load step cannot encode"
+          }
+        }
+      }
+    }
+    puts $out [list $name $steps]
+  }
+  odb::delete_dbWireDecoder $decoder
+  close $out
 }
 
 load {
   # ROUTED DATABASE
-  # The patched layout with the routed wiring of the changed nets, read back from the spliced DEF.
+  # The patched database takes the routed wiring of the changed nets. It is never rebuilt from a
+  # DEF, which would drop what DEF cannot carry: dont_touch on the spares and their tie nets, the
+  # LOCKED places, the global connections of the supplies, the routing layers and the router's own
+  # settings. The next metal fix starts from this database.
   set ::clock_tree_built 1
   read_corner_libraries
-  read_def $::env(LEVEL_DIR)/route/5_2_detail.def
+  read_db $::env(LEVEL_DIR)/route/5_0_patch.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+
+  set file [open $::env(LEVEL_DIR)/route/5_1_wires.txt]
+  set wires [split [string trim [read $file]] "\n"]
+  close $file
+  set encoder [odb::new_dbWireEncoder]
+  foreach line $wires {
+    lassign $line name steps
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      error "metal: the patched database has no unrouted net $name"
+    }
+    # Guides of the base's global route no longer describe a changed net.
+    $net clearGuides
+    if {[llength $steps] == 0} {
+      continue
+    }
+    $encoder begin [odb::dbWire_create $net]
+    set junctions [dict create]
+    foreach step $steps {
+      set values [lassign $step kind]
+      switch $kind {
+        path {
+          lassign $values layer_name type rule
+          set layer [$tech findLayer $layer_name]
+          if {$rule eq ""} {
+            $encoder newPath $layer $type
+          } else {
+            $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+          }
+        }
+        junction - short - vwire {
+          lassign $values junction layer_name type rule
+          set layer [$tech findLayer $layer_name]
+          set arguments [list [dict get $junctions $junction]]
+          if {$kind ne "junction"} {
+            lappend arguments $layer
+          }
+          lappend arguments $type
+          if {$rule ne ""} {
+            lappend arguments [[$block findNonDefaultRule $rule] getLayerRule $layer]
+          }
+          set command [dict get {junction newPath short newPathShort vwire newPathVirtualWire} $kind]
+          $encoder $command {*}$arguments
+        }
+        point {
+          set coordinates [lassign $values junction]
+          dict set junctions $junction [$encoder addPoint {*}$coordinates]
+        }
+        via {
+          lassign $values junction via_name
+          set via [$block findVia $via_name]
+          if {$via eq "NULL"} {
+            error "metal: the patched database has no via $via_name for $name"
+          }
+          dict set junctions $junction [$encoder addVia $via]
+        }
+        tech_via {
+          lassign $values junction via_name
+          dict set junctions $junction [$encoder addTechVia [$tech findVia $via_name]]
+        }
+        rect {
+          $encoder addRect {*}$values
+        }
+        iterm {
+          lassign $values inst_name pin
+          $encoder addITerm [[$block findInst $inst_name] findITerm $pin]
+        }
+        bterm {
+          $encoder addBTerm [$block findBTerm [lindex $values 0]]
+        }
+      }
+    }
+    $encoder end
+  }
+  odb::delete_dbWireEncoder $encoder
+  puts "metal: wiring of [llength $wires] changed nets taken into the patched database"
+
   read_sdc -mode func $::env(SDC)
   read_wire_values
   read_sdc -mode shift $::env(SHIFT_SDC)
@@ -509,7 +673,7 @@ load {
   set file [open $reports/5_2_detail.drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
-  write_db $::env(LEVEL_DIR)/route/5_2_detail.odb
+  save_stage route/5_2_detail
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(LEVEL_DIR)/route/5_2_detail.spef
   read_spef $::env(LEVEL_DIR)/route/5_2_detail.spef

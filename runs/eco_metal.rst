@@ -234,3 +234,142 @@ The rest of the sign-off of both tops (bench, coverage, mutants, gate-level
 runs, power, IR drop, DRC, LVS and the record) and flat timing of the metal
 revision across the hierarchy. The whole sign-off of the metal top is in
 ``runs/signoff.csv`` and the run table.
+
+Database of the revision
+------------------------
+
+The revision's final database is the base of the next metal fix, so its
+spares must keep their protection. In release 1.3 the stage's last step
+built that database from the spliced DEF, and a DEF carries much less than
+the database that the patch step had in memory. We compared the patch
+step's database (``route/5_0_patch.odb``, written just before its DEF) with
+the routed and final databases, object by object, in a scratch session
+that listed every instance, net, pin, global connection rule and block
+setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Patch step, in memory
+     - Release 1.3 final
+     - After the fix
+   * - dont_touch on spare gates and ties
+     - 255
+     - 0
+     - 255
+   * - dont_touch on spare tie nets
+     - 15 of 17
+     - 0
+     - 17
+   * - LOCKED cells (6,782 taps, 5 partitions, 272 spares)
+     - 7,059
+     - 0, all FIRM
+     - 7,059
+   * - global connection rules (VDD, VSS)
+     - 2
+     - 0
+     - 2
+   * - routing layers (signal M2 to M7, clock M4 to M7)
+     - set
+     - unset
+     - set
+   * - global routing guides
+     - 12,996 nets
+     - none
+     - kept, except on the 34 changed nets
+   * - the router's stored settings (crosstalk repair off)
+     - kept
+     - lost
+     - kept
+
+Special nets and their wiring, the supply pins of every cell, signal types
+(the clock nets' marks), source types, the clock nets' non-default rule,
+pins, rows, tracks and blockages came through the DEF unchanged. The scan
+chains live in the chain list, not in the database. Two tie nets had lost
+dont_touch already in the patch step, which clears it while it rewires a
+cluster and never set it again, although those nets still tie the rest of
+their clusters.
+
+Fix
+---
+
+The load step now reads the patch step's database and adds the routed wires
+of the changed nets to it. The routing session writes each changed net's
+wire as the steps of the wire decoder (``route/5_1_wires.txt``), and the
+load step encodes them into the patched database. The splice into the
+patched DEF still runs, and the DEF written from the routed database must
+equal it byte for byte, so a wire that the encoding got wrong fails the
+stage. The patch step now sets dont_touch again on every spare tie net.
+
+The stage repeated the release exactly at four threads: the routed DEF, the
+spliced DEF, the stage reports (``5_2_detail.txt``, ``6_final.txt``) and
+``6_final.def`` are byte for byte those of release 1.3, so the GDS, the
+wiring check and the mask list did not change. The final netlist holds the
+same statements in another order. The extracted parasitics give every net
+the same total capacitance, and only the numbering of the coupling nodes
+differs. The hand-off Liberty views differ by 0.01 ps in a few table
+entries, and the abstract holds the same lines with the pins in another
+order.
+
+Check
+-----
+
+``scripts/check_metal_db.tcl`` reads a database and fails when a spare
+gate, tie or tie net lacks dont_touch, a spare flop carries it, a spare is
+not LOCKED, any cell is FIRM, a supply has no global connection rule or the
+routing layers are unset. ``make bct_metal-db-check`` runs it on the final
+database and is part of ``make checks-metal``. ``make
+handoff-metal-db-check`` runs it on the hand-off copy and is part of
+``make handoff-metal``.
+
+On the release 1.3 final database (the hand-off copy gave the same)::
+
+   spare_gates                221
+   spare_gates_unused         207
+   spare_ties                 34
+   spare_tie_nets             17
+   spare_flops                17
+   spares_not_locked          272
+   firm_cells                 7059
+   global_connections         0 of 2 supplies, 0 rules
+   routing_levels             signal 2 to -1, clock -1 to -2
+   FAIL   272 spares not LOCKED: spare_c0_aoi21_0 spare_c0_aoi21_1 spare_c0_buf_0 spare_c0_inv_0 ...
+   FAIL   207 unused spare gates without dont_touch: spare_c0_aoi21_0 spare_c0_aoi21_1 spare_c0_buf_0 spare_c0_inv_0 ...
+   FAIL    34 spare ties without dont_touch: spare_c0_tiehi_0 spare_c0_tielo_0 spare_c10_tiehi_0 spare_c10_tielo_0 ...
+   FAIL    14 used spare gates without dont_touch: spare_c5_inv_0 spare_c5_inv_1 spare_c5_nand2_0 spare_c5_nor2_1 ...
+   FAIL    17 spare tie nets without dont_touch: spare_c0_low spare_c10_low spare_c11_low spare_c12_low ...
+   FAIL  7059 FIRM cells, as read back from a DEF: PHY_EDGE_ROW_0_Left_930 PHY_EDGE_ROW_0_Right_0 ...
+   FAIL     2 supplies without a global connection rule: VDD VSS
+   FAIL     1 routing layers not set: {2 -1 -1 -2}
+   verdict                    FAIL
+
+On the rebuilt final database and its hand-off copy, the same counts with::
+
+   spares_not_locked          0
+   firm_cells                 0
+   global_connections         2 of 2 supplies, 2 rules
+   routing_levels             signal 2 to 7, clock 4 to 7
+   verdict                    PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the rebuilt revision
+     - Result
+   * - ``make bct_metal-db-check``, ``make handoff-metal-db-check``
+     - pass
+   * - ``make checks-metal``
+     - pass: scan shift through all 38 chains (3,207 own flops), reset
+       check on the patched RTL and on the netlist
+   * - ``signoff run signoff/bct_metal.toml --only frozen``
+     - pass, 4 of 4 items (base layers, pins, pin order, outline), 0 cells
+       added, removed, resized or moved, 34 nets rerouted
+
+Not run on the rebuilt database: equivalence of the final netlist (its
+statements are those of release 1.3), flat timing and port skew of the
+revision, and the rest of its sign-off. The encoding of junctions, short
+and virtual paths, non-default rules and block vias has not been exercised,
+because the router's wires for this patch hold only paths, points, cut vias
+and patches. The byte comparison with the splice would stop a stage that
+got them wrong.
