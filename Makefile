@@ -530,7 +530,8 @@ SIGNOFF_CONFIGS := bct_tile bct_fit bct bct_tile_eco bct_eco bct_metal
 # The ECO tile's budget of added and moved cells is eco.mk's own check.
 ECO_BUDGET_CHECK ?= $(bct_tile_eco_DIR)/reports/eco_change.txt
 SIGNOFF_CHECKS := check bct_tile_eco-check ci-stages bct_tile_eco-stages checks checks-eco checks-routed \
-  checks-routed-eco $(ECO_BUDGET_CHECK) bct_metal-equiv metal-bench-base port-budgets checks-metal checks-routed-metal
+  checks-routed-eco $(ECO_BUDGET_CHECK) bct_metal-equiv metal-bench-base port-budgets checks-metal checks-routed-metal \
+  lockstep
 
 .PHONY: signoff signoff-levels signoff-checks release
 signoff:

@@ -388,3 +388,41 @@ $(POWER_BREAKDOWN): scripts/power_breakdown.py $(foreach entry,$(POWER_RUNS),\
 
 .PHONY: power-breakdown
 power-breakdown: $(POWER_BREAKDOWN)
+
+# LOCKSTEP WITH THE LAST RELEASE
+# The RTL runs every test of the testbench beside the RTL of release 1.3, and every output of the top
+# and of each partition instance must match it in every cycle. A change for power may keep no port
+# from behaving as before.
+LOCKSTEP_REFERENCE ?= 4d27d15
+LOCKSTEP_SOURCES ?= $(RTL_SOURCES)
+LOCKSTEP_DIR := $(CHECKS_DIR)/lockstep
+LOCKSTEP_MODELS := $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) $(SRAM_MODEL)
+LOCKSTEP_TESTS := workload frames config loop stress extremes reset_core reset_reg capture reset_pass
+LOCKSTEP_RUN := --timescale 1ns/1ps +period_ns=0.7407
+
+$(CHECKS_DIR)/stamps/lockstep.stamp: private STAMP_SETTINGS = $(SIM_RUN) $(LOCKSTEP_RUN) $(LOCKSTEP_REFERENCE) \
+  $(LOCKSTEP_SOURCES)
+$(CHECKS_DIR)/stamps/lockstep.stamp: $(LOCKSTEP_SOURCES) $(LOCKSTEP_MODELS) tb/bct_tb.sv scripts/lockstep.py \
+  scripts/sim_bench.py $(wildcard tests/cases/*.hex)
+$(LOCKSTEP_DIR)/bench.f: $(CHECKS_DIR)/stamps/lockstep.stamp
+	rm -rf $(@D)
+	python3 scripts/lockstep.py --reference $(LOCKSTEP_REFERENCE) --rtl $(LOCKSTEP_SOURCES) \
+	  --models $(LOCKSTEP_MODELS) --bench tb/bct_tb.sv --out $(@D)
+
+define lockstep_rules
+$(LOCKSTEP_DIR)/$(1).pass: $(LOCKSTEP_DIR)/bench.f
+	status=0; $$(call sim_bench,$$<,bct_tb,$(LOCKSTEP_RUN) +test=$(1)) > $$(@D)/$(1).log 2>&1 || status=$$$$?; \
+	verdict=$$$$(grep '^BENCH' $$(@D)/$(1).log | tail -n 1); \
+	lockstep=$$$$(grep '^LOCKSTEP [0-9]' $$(@D)/$(1).log | tail -n 1); \
+	grep '^LOCKSTEP MISMATCH' $$(@D)/$(1).log | head -n 5 || true; \
+	echo "$(1): exit $$$$status, $$$$verdict, $$$$lockstep"; \
+	if [ $$$$status -ne 0 ] || [ "$$$$verdict" != "BENCH PASS" ] || \
+	  ! echo "$$$$lockstep" | grep -qE '^LOCKSTEP 0 mismatches in [1-9][0-9]* cycles'; then \
+	  echo "FAIL lockstep $(1)"; exit 1; fi
+	touch $$@
+endef
+
+$(foreach test,$(LOCKSTEP_TESTS),$(eval $(call lockstep_rules,$(test))))
+
+.PHONY: lockstep
+lockstep: $(foreach test,$(LOCKSTEP_TESTS),$(LOCKSTEP_DIR)/$(test).pass)

@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before and during the RTL by readers who had only
-the requirements and the plan. Each finding below is a failing case worked
+The plan was reviewed twice before and during the RTL, and once more before
+the data gating of the lanes, by readers who had only the requirements and
+the plan. Each finding below is a failing case worked
 through the plan. The table gives the fix that the plan and the interface
 specification now carry, and the testbench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=NAME``). The result column
@@ -185,3 +186,98 @@ Second review
      - ``test=frames``: results checked in frame order with empty frames
        right after non-empty ones
      - passes
+
+Review of the lane data gating
+------------------------------
+
+The change that gates the lanes' stages and zone sums on words with a
+non-zero bin was reviewed before its RTL, from the requirements and the
+changed plan alone. The lockstep run named below runs every testbench test
+on the changed RTL beside the RTL of release 1.3 and compares every output
+of the top and of each partition instance in every cycle (``make lockstep``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 24 18 16
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - 16
+     - high
+     - One gate on the stream's tag registers cannot serve both the early
+       read counter and the tag a cycle behind it. Either word 0 is read a
+       cycle late, or the tag keeps its valid and last bits after the last
+       word and the lanes see repeated pass ends.
+     - The read counter and the tag's valid bit are on the ungated clock
+       with a synchronous reset, and the other tag bits load while the
+       stream runs. The clear, the pass end and ``ctl_ready`` come from the
+       tag.
+     - lockstep run, every test; ``test=workload``: ``FIGURE frame_cycles``
+     - no mismatch in any cycle; 3,599 cycles as before
+   * - 17
+     - high
+     - Pass decodes taken from the early counter are a cycle early. The
+       center would change while the last word of a pass computes its
+       distances, and the lanes idle on the last pass would drop the
+       previous pass's last word.
+     - The center load, the pass number and the candidate's activity are
+       taken from the registered tag, which the lanes see in the same cycle
+       as before.
+     - lockstep run, every test
+     - no mismatch in any cycle
+   * - 18
+     - medium
+     - If the flag bit of stage 0 were a register of its own, it would
+       describe the word before, and a flagged word's counts would be added
+       in the zones of the next word's bins.
+     - Stage 0's flag is the stream's registered flag and stage 0's valid
+       bit, combined without a register. Stages 1 to 5 have flag
+       registers beside their valid bits.
+     - lockstep run, every test
+     - no mismatch in any cycle
+   * - 19
+     - medium
+     - One gate for stages 1 to 5 opens whenever any of five consecutive
+       words is flagged, about 81% of the time for independent words, and
+       most of the saving is lost.
+     - One gate a stage, enabled by the flag of the stage before.
+     - sign-off power on the workload against release 1.3 (the power
+       record)
+     - see the power record
+   * - 20
+     - medium
+     - The change moves cells, so it cannot be an ECO on the frozen base,
+       and the release 1.3 figures (the tile's current at the top) lapse.
+     - A new base: the base, the ECO and the metal revisions are rebuilt
+       and signed off again, and the top's configuration takes the new
+       tile current.
+     - ``make signoff`` of the release
+     - see the release record
+   * - 21
+     - low
+     - If the flag did not carry the candidate's activity, the seven lanes
+       idle on the last pass would clock their stages on every flagged
+       word.
+     - Stage 0's valid bit already carries the candidate's activity, and
+       every flag and sum enable is qualified by it.
+     - sign-off power on the workload
+     - see the power record
+   * - 22
+     - low
+     - Enable state bits under their own gates or without a reset would
+       stick at 1 between streams, or be unknown after power-up.
+     - The stream's and the lanes' flag and valid bits are on the ungated
+       clock with a synchronous reset.
+     - lockstep run, every test, in the four-state simulator, where an
+       unknown enable would reach a sum and an output
+     - no mismatch in any cycle, no unknown output
+
+The review could not judge the new path from the SRAM read data through the
+bank select and a 64-input OR to the stream's flag register, and left it to
+the sign-off's timing of the tile. It also noted that the workload's share
+of all-zero words may differ from real data, which changes the saving but
+not the function.

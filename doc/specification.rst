@@ -100,6 +100,19 @@ shadow and clears them, so passes run back to back, and the shadow sends the
 sums on ``zs_*`` one per cycle. The last pass clears every word behind its
 read.
 
+A word whose eight bins are all zero adds nothing to any zone, and on the
+sustained workload only 28% of the streamed words hold a non-zero bin. The
+stream therefore reads each word one cycle before the lanes see its tag and
+registers it with a flag that says whether any bin is non-zero. A lane takes
+every word into its first stage, so that the stage valid and pass-end bits
+travel as before, but only a flagged word into stages 1 to 5, and a zone sum
+loads only when a flagged word adds to it. The word itself goes through four
+more registers in the stream, each loaded only for a flagged word, and meets
+the lanes' adder stage in the same cycle as before. The lanes see word 0 of a
+frame two cycles after the swap register, as before, so the frame period and
+the loop latency keep their cycle counts. The clock gating section lists the
+gates and their enables.
+
 Fit
 ~~~
 
@@ -169,8 +182,53 @@ buffers up the tree and sizes it for the lead. In the first routed tile most
 SRAM clock pins lead the mean register by 10 to 30 ps at the fast corner, one
 macro lags by about 6 ps, and hold at the SRAM inputs is met.
 
+Clock gating
+~~~~~~~~~~~~
+
 Clock gates (``ICGx1`` behind a wrapper, with ``scan_en`` on the test enable)
-sit on every lane, accumulate unit, shadow, fit stage and register group.
+sit on every lane stage, accumulate unit, queue and FIFO entry, shadow, fit
+stage and register group. The valid and flag bits that enable the data gates
+of the stream and the lanes are on the ungated clock with a synchronous
+reset, so that none of these enables is unknown after a core reset.
+
+The tile's stream and lanes carry most of the block's register power, and
+their gates are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - stream tag
+     - word tag to the lanes, pass-end delay
+     - from the swap until the last word's pass end
+   * - stream counts, stage 0
+     - the word as read
+     - a word was read in the cycle before
+   * - stream counts, stages 1 to 4 (one gate each)
+     - the word on its way to the lanes' adders
+     - the stage before holds a flagged word
+   * - lane center
+     - next and current candidate center, pass number
+     - reset, the frame's first cycle, a pass's first word and the cycle
+       after it
+   * - lane stage 0
+     - word row and column
+     - a word for an active candidate
+   * - lane stages 1 to 5 (one gate each)
+     - distances, squares, squared radius, zone, zone partials
+     - the stage before holds a flagged word of an active candidate
+   * - lane zone sum (one gate a zone)
+     - that zone's 20-bit sum
+     - a word leaves stage 5, and the sum restarts or the word is flagged
+       with a non-zero partial for the zone
+
+A stage or delay register that is passed an unflagged word keeps the flagged
+word before it, because the next stage ignores it. A restarting sum takes
+zero for an unflagged word. The center registers load the next pass's center
+in the cycle after a pass's first word, because the pass number changes only
+there and the grid only at the swap, before the frame's first cycle.
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
 through two-stage synchronizers. ASAP7's scan flops have no asynchronous

@@ -5,12 +5,13 @@ module bct_lane #(
   input  logic                                                 clk,
   input  logic                                                 reset,
   input  logic                                                 scan_en,
-  input  logic                                                 window,
+  input  logic                                                 frame_start,
   input  logic                                                 word_valid,
   input  logic                                                 word_first,
   input  logic                                                 word_last,
   input  logic [4:0]                                           word_row,
   input  logic [3:0]                                           word_column,
+  input  logic                                                 word_flag,
   input  logic [63:0]                                          counts,
   input  logic [1:0]                                           tile_id,
   input  logic [2:0]                                           step,
@@ -52,13 +53,18 @@ module bct_lane #(
   logic signed [9:0]    center_y_wide;
   logic                 active;
   logic                 load_center;
+  logic                 center_due;
   logic                 word_active;
 
   // PIPELINE
-  logic                 pipe_clk;
-  logic                 sum_clk;
+  logic                 tag_clk;
+  logic [5:1]           stage_clk;
+  logic                 sum_clk [ZONES];
   logic [5:0]           stage_valid;                       // bit s: stage s holds a word
   logic [5:0]           stage_last;
+  logic                 flag_first;
+  logic [5:1]           stage_flag;                        // bit s: stage s holds a word with a non-zero bin
+  logic [4:0]           flagged;                           // the same for stages 0 to 4
   logic [4:0]           tag_row;
   logic [3:0]           tag_column;
   logic [7:0]           distance_x [BINS];
@@ -88,9 +94,13 @@ module bct_lane #(
   assign load_center = word_valid && word_first;
   assign word_active = load_center ? next_active : active;
 
+  // The next center changes only with the pass number, at a pass's first
+  // word, and with the grid, which the tile takes at the swap before the
+  // frame's first cycle. So its registers load in that cycle, at a pass's
+  // first word and in the cycle after.
   bct_clock_gate u_center_gate (
     .clk       (clk),
-    .enable    (window || reset),
+    .enable    (reset || frame_start || load_center || center_due),
     .scan_en   (scan_en),
     .gated_clk (center_clk)
   );
@@ -101,9 +111,13 @@ module bct_lane #(
     if (reset) begin
       next_pass <= '0;
       active <= 1'b0;
-    end else if (load_center) begin
-      next_pass <= next_pass == PASS_BITS'(PASSES - 1) ? '0 : next_pass + 1'b1;
-      active <= next_active;
+      center_due <= 1'b0;
+    end else begin
+      center_due <= load_center;
+      if (load_center) begin
+        next_pass <= next_pass == PASS_BITS'(PASSES - 1) ? '0 : next_pass + 1'b1;
+        active <= next_active;
+      end
     end
     if (load_center) begin
       center_x <= next_center_x;
@@ -112,25 +126,45 @@ module bct_lane #(
   end
 
   // STAGE VALIDS
+  // Every word of an active lane takes stage 0 and its valid and last bits
+  // travel on, so the pass end is seen as before. Only a word with a non-zero
+  // bin takes stages 1 to 5, because an all-zero word adds nothing to a zone.
+  // Its flag comes from the stream a cycle after its tag.
+  assign flag_first = stage_valid[0] && word_flag;
+  assign flagged = {stage_flag[4:1], flag_first};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
       stage_last <= '0;
+      stage_flag <= '0;
     end else begin
       stage_valid <= {stage_valid[4:0], word_valid && word_active};
       stage_last <= {stage_last[4:0], word_last};
+      stage_flag <= {stage_flag[4:1], flag_first};
     end
   end
 
-  bct_clock_gate u_pipe_gate (
+  bct_clock_gate u_tag_gate (
     .clk       (clk),
-    .enable    ((word_valid && word_active) || (|stage_valid[4:0])),
+    .enable    (word_valid && word_active),
     .scan_en   (scan_en),
-    .gated_clk (pipe_clk)
+    .gated_clk (tag_clk)
   );
 
+  // Stage s loads only when stage s-1 holds a flagged word, so a stage that is
+  // passed an unflagged word keeps the flagged word before it.
+  for (genvar s = 1; s <= 5; s++) begin : g_stage
+    bct_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (flagged[s-1]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[s])
+    );
+  end
+
   // STAGE 0: WORD TAG
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge tag_clk) begin
     tag_row <= word_row;
     tag_column <= word_column;
   end
@@ -139,7 +173,7 @@ module bct_lane #(
   assign center_x_wide = {center_x[8], center_x};
   assign center_y_wide = {center_y[8], center_y};
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     logic signed [9:0] bin_y;
     logic signed [9:0] forward_y;
     logic signed [9:0] backward_y;
@@ -161,7 +195,7 @@ module bct_lane #(
   // STAGE 2: SQUARES
   // A distance is at most 148 bins, so a square fits 15 bits and a sum 16.
   // Bit 1 of a square is always 0 and is not stored.
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     logic [15:0] product;
     product = {8'd0, distance_y} * {8'd0, distance_y};
     square_y <= {product[14:2], product[0]};
@@ -172,14 +206,14 @@ module bct_lane #(
   end
 
   // STAGE 3: SQUARED RADIUS
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     for (int b = 0; b < BINS; b++) begin
       radius[b] <= {1'b0, square_x[b][13:1], 1'b0, square_x[b][0]} + {1'b0, square_y[13:1], 1'b0, square_y[0]};
     end
   end
 
   // STAGE 4: ZONE
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     for (int b = 0; b < BINS; b++) begin
       logic [ZONES-1:0] below;
       logic             taken;
@@ -195,7 +229,7 @@ module bct_lane #(
   end
 
   // STAGE 5: ZONE ADDER TREES
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     for (int z = 0; z < ZONES; z++) begin
       logic [10:0] total;
       total = '0;
@@ -207,18 +241,19 @@ module bct_lane #(
   end
 
   // STAGE 6: ZONE SUMS
-  // A sum restarts with the first word after a pass end, so it holds the
-  // finished pass for the shadow until then, also while the lane is idle.
-  bct_clock_gate u_sum_gate (
-    .clk       (clk),
-    .enable    (stage_valid[5]),
-    .scan_en   (scan_en),
-    .gated_clk (sum_clk)
-  );
+  // A sum restarts with the first word after a pass end, flagged or not, so it
+  // holds the finished pass for the shadow until then, also while the lane is
+  // idle. Otherwise a sum loads only when a flagged word adds to its zone.
+  for (genvar z = 0; z < ZONES; z++) begin : g_zone
+    bct_clock_gate u_sum_gate (
+      .clk       (clk),
+      .enable    (stage_valid[5] && (fresh || (stage_flag[5] && (|partial[z])))),
+      .scan_en   (scan_en),
+      .gated_clk (sum_clk[z])
+    );
 
-  always_ff @(posedge sum_clk) begin
-    for (int z = 0; z < ZONES; z++) begin
-      sums[z] <= (fresh ? '0 : sums[z]) + ZONE_SUM_BITS'(partial[z]);
+    always_ff @(posedge sum_clk[z]) begin
+      sums[z] <= (fresh ? '0 : sums[z]) + (stage_flag[5] ? ZONE_SUM_BITS'(partial[z]) : '0);
     end
   end
 

@@ -4,13 +4,14 @@ module bct_stream (
   input  logic        reset,
   input  logic        scan_en,
   input  logic        start,
-  output logic        window,
+  output logic        frame_start,
   output logic        running,
   output logic        word_valid,
   output logic        word_first,
   output logic        word_last,
   output logic [4:0]  word_row,
   output logic [3:0]  word_column,
+  output logic        word_flag,
   output logic [3:0]  read_enable,
   output logic [6:0]  read_address,
   input  logic [63:0] read_data [4],
@@ -24,57 +25,95 @@ module bct_stream (
   localparam int PASSES = bct_pkg::PASSES;
   localparam int PASS_BITS = $clog2(PASSES);
   localparam int STAGES = 7;                              // word order to pass end, as in the lanes
-  localparam int READ_STAGE = 3;                          // the read lines the word up with the zone masks
-  localparam int DATA_STAGE = 4;
+  localparam int DELAYS = 4;                              // counts registers after the first, up to the lanes' adders
 
   logic                 start_delayed;
-  logic [PASS_BITS-1:0] pass;
-  logic [8:0]           word;
-  logic                 last_pass;
+  logic                 read_valid;
+  logic [PASS_BITS-1:0] read_pass;
+  logic [8:0]           read_word;
+  logic                 read_last_pass;
+  logic                 word_last_pass;
 
   logic                 stage_valid [1:STAGES];
-  logic [10:0]          stage_tag [1:DATA_STAGE];         // {last pass, last word, row, column}
-  logic                 stage_last [DATA_STAGE+1:STAGES];
+  logic                 stage_last [1:STAGES];
   logic                 tag_clk;
-  logic                 counts_clk;
 
   logic [1:0]           read_bank;
   logic [1:0]           data_bank;
+  logic [63:0]          data_word;
+  logic [63:0]          delay_counts [0:DELAYS];
+  logic                 delay_flag [0:DELAYS-1];       // the delay register holds a word with a non-zero bin
+  logic                 delay_clk [0:DELAYS];
   logic                 init_busy;
   logic [6:0]           init_address;
 
-  // WORD ORDER
-  // The first word goes out a cycle after the swap register, once the lanes
-  // have their centers from the new configuration.
+  // READ ORDER
+  // The read runs one cycle ahead of the word that the lanes see, so that a
+  // word's flag is known when its first lane stage is loaded. The buffer roles
+  // have changed by the first read.
   always_ff @(posedge clk) begin
     if (reset) begin
       start_delayed <= 1'b0;
-      word_valid <= 1'b0;
-      pass <= '0;
-      word <= '0;
+      read_valid <= 1'b0;
+      read_pass <= '0;
+      read_word <= '0;
     end else begin
       start_delayed <= start;
-      if (start_delayed) begin
-        word_valid <= 1'b1;
-        pass <= '0;
-        word <= '0;
-      end else if (word_valid) begin
-        word <= word + 9'd1;
-        if (word == 9'd511 && last_pass) begin
-          word_valid <= 1'b0;
-        end else if (word == 9'd511) begin
-          pass <= pass + 1'b1;
+      if (start) begin
+        read_valid <= 1'b1;
+        read_pass <= '0;
+        read_word <= '0;
+      end else if (read_valid) begin
+        read_word <= read_word + 9'd1;
+        if (read_word == 9'd511 && read_last_pass) begin
+          read_valid <= 1'b0;
+        end else if (read_word == 9'd511) begin
+          read_pass <= read_pass + 1'b1;
         end
       end
     end
   end
 
-  assign last_pass = pass == PASS_BITS'(PASSES - 1);
-  assign word_first = word == 9'd0;
-  assign word_last = word == 9'd511;
-  assign word_row = word[8:4];
-  assign word_column = word[3:0];
-  assign window = start_delayed || word_valid;
+  assign read_last_pass = read_pass == PASS_BITS'(PASSES - 1);
+  assign frame_start = start_delayed;
+
+  // READ
+  assign read_bank = read_word[5:4] + read_word[1:0];
+  assign read_address = {read_word[8:4], read_word[3:2]};
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      read_enable[q] = read_valid && read_bank == 2'(q);
+    end
+  end
+
+  // WORD TAG
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= read_valid;
+    end
+  end
+
+  bct_clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (running),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    word_first <= read_word == 9'd0;
+    word_last <= read_word == 9'd511;
+    word_row <= read_word[8:4];
+    word_column <= read_word[3:0];
+    word_last_pass <= read_last_pass;
+    stage_last[1] <= word_last;
+    for (int d = 2; d <= STAGES; d++) begin
+      stage_last[d] <= stage_last[d-1];
+    end
+  end
 
   // STAGE VALIDS
   always_ff @(posedge clk) begin
@@ -90,56 +129,61 @@ module bct_stream (
   end
 
   always_comb begin
-    running = start || start_delayed || word_valid;
+    running = start || start_delayed || read_valid || word_valid;
     for (int d = 1; d <= STAGES; d++) begin
       running = running || stage_valid[d];
     end
   end
 
-  // STAGE TAGS
-  bct_clock_gate u_tag_gate (
-    .clk       (clk),
-    .enable    (running),
-    .scan_en   (scan_en),
-    .gated_clk (tag_clk)
-  );
-
-  always_ff @(posedge tag_clk) begin
-    stage_tag[1] <= {last_pass, word_last, word_row, word_column};
-    for (int d = 2; d <= DATA_STAGE; d++) begin
-      stage_tag[d] <= stage_tag[d-1];
-    end
-    stage_last[DATA_STAGE+1] <= stage_tag[DATA_STAGE][9];
-    for (int d = DATA_STAGE + 2; d <= STAGES; d++) begin
-      stage_last[d] <= stage_last[d-1];
-    end
-  end
-
   assign pass_done = stage_valid[STAGES] && stage_last[STAGES];
 
-  // READ
-  assign read_bank = stage_tag[READ_STAGE][5:4] + stage_tag[READ_STAGE][1:0];
-  assign read_address = {stage_tag[READ_STAGE][8:4], stage_tag[READ_STAGE][3:2]};
-
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      read_enable[q] = stage_valid[READ_STAGE] && read_bank == 2'(q);
-    end
-  end
-
   // BANK SELECT
-  assign data_bank = stage_tag[DATA_STAGE][5:4] + stage_tag[DATA_STAGE][1:0];
+  assign data_bank = word_row[1:0] + word_column[1:0];
+  assign data_word = read_data[data_bank];
 
   bct_clock_gate u_counts_gate (
     .clk       (clk),
-    .enable    (stage_valid[DATA_STAGE]),
+    .enable    (word_valid),
     .scan_en   (scan_en),
-    .gated_clk (counts_clk)
+    .gated_clk (delay_clk[0])
   );
 
-  always_ff @(posedge counts_clk) begin
-    counts <= read_data[data_bank];
+  always_ff @(posedge delay_clk[0]) begin
+    delay_counts[0] <= data_word;
   end
+
+  // COUNTS DELAY
+  // A word goes on towards the lanes' adders only if it has a non-zero bin,
+  // because the lanes skip the all-zero words. A delay register that is passed
+  // an all-zero word keeps the word before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int d = 0; d < DELAYS; d++) begin
+        delay_flag[d] <= 1'b0;
+      end
+    end else begin
+      delay_flag[0] <= word_valid && (|data_word);
+      for (int d = 1; d < DELAYS; d++) begin
+        delay_flag[d] <= delay_flag[d-1];
+      end
+    end
+  end
+
+  for (genvar d = 1; d <= DELAYS; d++) begin : g_delay
+    bct_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (delay_flag[d-1]),
+      .scan_en   (scan_en),
+      .gated_clk (delay_clk[d])
+    );
+
+    always_ff @(posedge delay_clk[d]) begin
+      delay_counts[d] <= delay_counts[d-1];
+    end
+  end
+
+  assign word_flag = delay_flag[0];
+  assign counts = delay_counts[DELAYS];
 
   // CLEAR
   // The last pass clears each word one cycle behind its read. After reset all
@@ -157,11 +201,11 @@ module bct_stream (
   end
 
   assign clear_all = init_busy;
-  assign clear_address = init_busy ? init_address : {stage_tag[DATA_STAGE][8:4], stage_tag[DATA_STAGE][3:2]};
+  assign clear_address = init_busy ? init_address : {word_row, word_column[3:2]};
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      clear_enable[q] = stage_valid[DATA_STAGE] && stage_tag[DATA_STAGE][10] && data_bank == 2'(q);
+      clear_enable[q] = word_valid && word_last_pass && data_bank == 2'(q);
     end
   end
 

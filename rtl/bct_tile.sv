@@ -235,12 +235,13 @@ module bct_tile (
   end
 
   // STREAM
-  logic                                window;
+  logic                                frame_start;
   logic                                word_valid;
   logic                                word_first;
   logic                                word_last;
   logic [4:0]                          word_row;
   logic [3:0]                          word_column;
+  logic                                word_flag;
   logic [3:0]                          stream_read_enable;
   logic [6:0]                          stream_read_address;
   logic [63:0]                         stream_read_data [4];
@@ -255,13 +256,14 @@ module bct_tile (
     .reset         (reset),
     .scan_en       (scan_en),
     .start         (swap_port),
-    .window        (window),
+    .frame_start   (frame_start),
     .running       (stream_running),
     .word_valid    (word_valid),
     .word_first    (word_first),
     .word_last     (word_last),
     .word_row      (word_row),
     .word_column   (word_column),
+    .word_flag     (word_flag),
     .read_enable   (stream_read_enable),
     .read_address  (stream_read_address),
     .read_data     (stream_read_data),
@@ -404,12 +406,13 @@ module bct_tile (
       .clk         (clk_core),
       .reset       (reset),
       .scan_en     (scan_en),
-      .window      (window),
+      .frame_start (frame_start),
       .word_valid  (word_valid),
       .word_first  (word_first),
       .word_last   (word_last),
       .word_row    (word_row),
       .word_column (word_column),
+      .word_flag   (word_flag),
       .counts      (counts),
       .tile_id     (tile_id_port),
       .step        (step),
