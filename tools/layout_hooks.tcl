@@ -8,16 +8,16 @@ proc forecast_routes {report_file} {
 # REPAIR ON EXTRACTED WIRES
 # laypnr's repair_routed_timing repairs, routes again and extracts in rounds, and takes back a round
 # that ends worse.
-proc repair_extracted_timing {hold_margin extraction_rules drc_report} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -output_drc $drc_report]
+proc repair_extracted_timing {setup_margin hold_margin extraction_rules drc_report} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $extraction_rules] -route_args [list -output_drc $drc_report]
 }
 
 # SETUP REPAIR ON EXTRACTED WIRES
 # The same rounds with -skip_hold, for a stage that must leave the hold ends of a frozen layout alone.
-proc repair_extracted_setup {extraction_rules drc_report} {
-  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -output_drc $drc_report]
+proc repair_extracted_setup {setup_margin extraction_rules drc_report} {
+  repair_routed_timing -skip_hold -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $extraction_rules] -route_args [list -output_drc $drc_report]
 }
 
 # ROUTER MARKERS
