@@ -557,6 +557,41 @@ release:
 	    || status=1; \
 	done; exit $$status
 
+# EXTRACTION DEVIATION
+# The flow's timer on a level's final layout, once on the flow's own extraction and once on the
+# sign-off's, compared endpoint by endpoint with the sign-off run's own slacks. It reads the sign-off
+# runs, so it follows them, outside CI. DEVIATION_LAYOUT_LEVEL and DEVIATION_SIGNOFF point it at
+# another build, such as a release's, whose layouts are then read and never rebuilt.
+DEVIATION_DIR := $(BUILD)/deviation
+DEVIATION_SIGNOFF ?= $(BUILD)/signoff
+DEVIATION_ENDPOINTS ?= 2000
+DEVIATION_THREADS ?= 4
+DEVIATION_RUN = $(subst -threads $(THREADS),-threads $(DEVIATION_THREADS),$(PNR_RUN))
+DEVIATION_LEVELS := bct_tile bct_fit bct_tile_eco bct
+deviation_run_bct_tile_eco := bct_tile-eco
+deviation_layout = $(or $(DEVIATION_LAYOUT_$(1)),$($(1)_DIR))
+deviation_signoff = $(DEVIATION_SIGNOFF)/$(or $(deviation_run_$(1)),$(1))
+
+define deviation_rules
+$(DEVIATION_DIR)/$(1)/deviation.txt: $(call deviation_layout,$(1))/final/6_final.odb \
+  $(call deviation_layout,$(1))/final/6_final.spef $(call deviation_signoff,$(1))/parasitics/SS.spef \
+  scripts/extraction_deviation.tcl scripts/extraction_deviation.py
+	mkdir -p $$(@D)
+	$$($(1)_ENV) LEVEL_DIR=$(call deviation_layout,$(1)) \
+	  DEVIATION_SPEF=$(call deviation_signoff,$(1))/parasitics/SS.spef DEVIATION_OUT=$$(@D)/slacks.tsv \
+	  $$(DEVIATION_RUN) scripts/extraction_deviation.tcl > $$(@D)/slacks.log 2>&1
+	python3 scripts/extraction_deviation.py --level $(1) --slacks $$(@D)/slacks.tsv \
+	  --signoff-timing $(call deviation_signoff,$(1))/timing/func --worst $(DEVIATION_ENDPOINTS) --out $$@
+
+.PHONY: $(1)-deviation
+$(1)-deviation: $(DEVIATION_DIR)/$(1)/deviation.txt
+endef
+
+$(foreach level,$(DEVIATION_LEVELS),$(eval $(call deviation_rules,$(level))))
+
+.PHONY: deviation
+deviation: $(foreach level,$(DEVIATION_LEVELS),$(level)-deviation)
+
 include eco.mk
 include metal.mk
 include tools/equiv.mk

@@ -278,6 +278,29 @@ share within 60% of the period (444 ps), which leaves about 90 ps for clock
 skew between levels. The derivation and every exception are in the
 constraints note.
 
+Repair margins. The repair on extracted wires after detailed routing aims
+above zero slack in the flow's own timing, because the sign-off extracts the
+layout again and reads it differently. We timed the release 1.3 layouts in
+the flow's timer on both extractions. Over the 2,000 worst endpoints of the
+tile, the fit and the ECO tile, the sign-off's parasitics read setup at most
+2.5 ps and hold at most 2.7 ps worse than the flow's. The sign-off's own
+timer read the register-to-register paths within 0.13 ps of ours on its
+parasitics. The repair itself stopped up to 2.0 ps short of its aim (the ECO
+tile). The partitions' setup margin is the sum, 4.6 ps, rounded up to 5 ps.
+For their hold the extraction alone asks for 3 ps, and the 5 ps that the flow
+already held is kept. At the top, whose nets are longer, the sign-off's
+parasitics read up to 14.3 ps worse in setup and 8.5 ps worse in hold, so the
+top takes 15 ps and 9 ps.
+A later power or area recovery must not take slack below these margins.
+
+Partition input ports do not follow this rule. Each such path holds a port
+buffer and hold buffers in a window of about 3 ps between setup at SS and
+hold at FF, so the repair cannot keep either margin there and leaves setup
+near 0 ps in the flow's reading. The flow times both corners in one session
+and resolves the port budgets' reference register once for both, where the
+sign-off resolves it at each corner. On these paths the flow reads setup
+3.2 to 4.4 ps worse and hold 0.7 to 1.7 ps better than the sign-off.
+
 Floorplan
 ---------
 

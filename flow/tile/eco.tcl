@@ -248,8 +248,10 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/5_2_detai
 }
 
 # TIMING REPAIR
-# Setup only, and only where the extracted layout misses it. Every cell of the base is then kept by
-# dont_touch and locked in place, so that only the new cells are sized, buffered or moved.
+# Setup only, and only where the extracted layout comes within the margin of a miss. Every cell of
+# the base is then kept by dont_touch and locked in place, so that only the new cells are sized,
+# buffered or moved. The margin is the base's, for the same reading of the sign-off.
+set setup_margin 5                             ;# ps
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(LEVEL_DIR)/route/5_2_detail.spef
 read_spef $::env(LEVEL_DIR)/route/5_2_detail.spef
@@ -264,7 +266,7 @@ foreach scene_name {slow fast slow_shift fast_shift} {
 }
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [dict get $worst max]] \
   [sta::time_sta_ui [dict get $worst min]]]
-if {[dict get $worst max] < 0} {
+if {[sta::time_sta_ui [dict get $worst max]] < $setup_margin} {
   # The spares keep the dont_touch that they already have.
   set held {}
   foreach inst $frozen {
@@ -274,7 +276,7 @@ if {[dict get $worst max] < 0} {
     }
     $inst setPlacementStatus LOCKED
   }
-  repair_extracted_setup $extraction_rules $reports/5_2_detail.drc.rpt
+  repair_extracted_setup $setup_margin $extraction_rules $reports/5_2_detail.drc.rpt
   foreach inst $held {
     $inst setDoNotTouch 0
   }
