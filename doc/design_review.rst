@@ -192,7 +192,12 @@ Review of the lane data gating
 
 The change that gates the lanes' stages and zone sums on words with a
 non-zero bin was reviewed before its RTL, from the requirements and the
-changed plan alone. The lockstep run named below runs every testbench test
+changed plan alone (rows 16 to 22). The first RTL grew the tile's logic by
+about 3%, beyond the frozen outline at its utilization, and a second round
+reviewed the changes that won the area back: the first word of a pass always
+flagged with one sum gate a lane, one copy of the stage-0 tag in the stream,
+the center computed at its load, and configuration ports read straight into
+the frame registers (rows 23 to 26). The lockstep run named below runs every testbench test
 on the changed RTL beside the RTL of release 1.3 and compares every output
 of the top and of each partition instance in every cycle (``make lockstep``).
 
@@ -275,6 +280,46 @@ of the top and of each partition instance in every cycle (``make lockstep``).
      - lockstep run, every test, in the four-state simulator, where an
        unknown enable would reach a sum and an output
      - no mismatch in any cycle, no unknown output
+
+   * - 23
+     - medium
+     - Once the zone sums no longer take ``fresh`` into a gate enable, a
+       ``fresh`` without a reset would let a core reset in mid-pass leave
+       it clear, and the next frame's first sums would add stale partials.
+     - ``fresh`` is on the ungated clock with a synchronous reset to 1, so
+       the sums restart with the first word after any core reset.
+     - lockstep run, ``test=reset_core`` and ``test=reset_pass``
+     - no mismatch in any cycle
+   * - 24
+     - medium
+     - If the center took the pass number after it steps on, or loaded in
+       the cycle after the first word as well, word 0 or words 1 to 511 of
+       a pass would be zoned around the wrong candidate. If the pass
+       number's reset sat behind a closed gate, a reset in mid-frame would
+       shift every later frame's candidates.
+     - The center loads only at a pass's first word, from the pass number
+       before it steps on. The gate of the pass number is enabled by reset
+       as well, and the number wraps to 0 after a frame's last pass.
+     - lockstep run, every test
+     - no mismatch in any cycle
+   * - 25
+     - medium
+     - Reading ``cfg_*`` straight into the frame registers in the cycle
+       after ``ctl_swap`` changes what the tile's ports require: a driver
+       that changes ``cfg_*`` in that cycle would give the frame a wrong
+       set, which no check of the tile alone can see.
+     - Dropped. The tile keeps its configuration port registers, so its
+       port contract is unchanged.
+     - lockstep run, every test
+     - no mismatch in any cycle
+   * - 26
+     - low
+     - The plan gave no area after the changes, so the outline could not be
+       judged.
+     - The tile's floorplan keeps its frozen 405 rows and reports the
+       utilization that the netlist reaches in them.
+     - floorplan and scan check of the tile
+     - 62.5% at the floorplan
 
 The review could not judge the new path from the SRAM read data through the
 bank select and a 64-input OR to the stream's flag register, and left it to

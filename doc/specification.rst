@@ -48,6 +48,10 @@ Levels
      - M1-M5
      - 68%
 
+The outlines were fixed at RTL freeze at these utilizations. The tile's
+floorplan keeps its 405 rows since the data gating of the lanes, which adds
+registers and clock gates, so the tile now starts at 62.5%.
+
 M8 and M9 carry power only. The tile and the fit are hardened partitions
 with their own sign-off, and the top instantiates them with no parameter
 override. The sizing parameter is ``LANES``, the correlation lanes per tile
@@ -103,15 +107,22 @@ read.
 A word whose eight bins are all zero adds nothing to any zone, and on the
 sustained workload only 28% of the streamed words hold a non-zero bin. The
 stream therefore reads each word one cycle before the lanes see its tag and
-registers it with a flag that says whether any bin is non-zero. A lane takes
-every word into its first stage, so that the stage valid and pass-end bits
-travel as before, but only a flagged word into stages 1 to 5, and a zone sum
-loads only when a flagged word adds to it. The word itself goes through four
-more registers in the stream, each loaded only for a flagged word, and meets
-the lanes' adder stage in the same cycle as before. The lanes see word 0 of a
-frame two cycles after the swap register, as before, so the frame period and
-the loop latency keep their cycle counts. The clock gating section lists the
-gates and their enables.
+registers it with a flag, set for a word with a non-zero bin and for the
+first word of every pass. Every word of an active candidate moves the
+lane's stage valid and pass-end bits, but only a flagged word is taken into
+stages 1 to 5 and added to the zone sums. A sum restarts with the first word
+of a pass, which is always flagged. The word itself goes through four more
+registers in the stream, each loaded only for a flagged word, and meets the
+lanes' adder stage in the same cycle as before. The stream also keeps the
+one copy of the word's row and column that the lanes' first stage reads. The
+lanes see word 0 of a frame two cycles after the swap register, as before,
+so the frame period and the loop latency keep their cycle counts. The clock
+gating section lists the gates and their enables.
+
+A lane computes the center of the pass that begins from its pass number and
+the frame's grid, and loads it at the pass's first word, when the pass number
+steps on. The pass number returns to 0 after the last pass of a frame and on
+a core reset, which also sets the sums to restart with the next word.
 
 Fit
 ~~~
@@ -201,7 +212,8 @@ their gates are these.
      - Registers
      - Enable
    * - stream tag
-     - word tag to the lanes, pass-end delay
+     - word tag to the lanes, the lanes' shared row and column, pass-end
+       delay
      - from the swap until the last word's pass end
    * - stream counts, stage 0
      - the word as read
@@ -210,25 +222,17 @@ their gates are these.
      - the word on its way to the lanes' adders
      - the stage before holds a flagged word
    * - lane center
-     - next and current candidate center, pass number
-     - reset, the frame's first cycle, a pass's first word and the cycle
-       after it
-   * - lane stage 0
-     - word row and column
-     - a word for an active candidate
+     - candidate center, pass number
+     - reset, a pass's first word
    * - lane stages 1 to 5 (one gate each)
      - distances, squares, squared radius, zone, zone partials
      - the stage before holds a flagged word of an active candidate
-   * - lane zone sum (one gate a zone)
-     - that zone's 20-bit sum
-     - a word leaves stage 5, and the sum restarts or the word is flagged
-       with a non-zero partial for the zone
+   * - lane zone sums
+     - the eight 20-bit sums
+     - a flagged word leaves stage 5
 
 A stage or delay register that is passed an unflagged word keeps the flagged
-word before it, because the next stage ignores it. A restarting sum takes
-zero for an unflagged word. The center registers load the next pass's center
-in the cycle after a pass's first word, because the pass number changes only
-there and the grid only at the swap, before the frame's first cycle.
+word before it, because the next stage ignores it.
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
 through two-stage synchronizers. ASAP7's scan flops have no asynchronous

@@ -5,12 +5,11 @@ module bct_lane #(
   input  logic                                                 clk,
   input  logic                                                 reset,
   input  logic                                                 scan_en,
-  input  logic                                                 frame_start,
   input  logic                                                 word_valid,
   input  logic                                                 word_first,
   input  logic                                                 word_last,
-  input  logic [4:0]                                           word_row,
-  input  logic [3:0]                                           word_column,
+  input  logic [4:0]                                           stage_row,
+  input  logic [3:0]                                           stage_column,
   input  logic                                                 word_flag,
   input  logic [63:0]                                          counts,
   input  logic [1:0]                                           tile_id,
@@ -42,8 +41,6 @@ module bct_lane #(
   logic signed [3:0]    step_signed;
   logic signed [7:0]    next_shift_x;
   logic signed [7:0]    next_shift_y;
-  logic signed [8:0]    next_center_x_value;
-  logic signed [8:0]    next_center_y_value;
   logic signed [8:0]    next_center_x;
   logic signed [8:0]    next_center_y;
   logic                 next_active;
@@ -53,20 +50,16 @@ module bct_lane #(
   logic signed [9:0]    center_y_wide;
   logic                 active;
   logic                 load_center;
-  logic                 center_due;
   logic                 word_active;
 
   // PIPELINE
-  logic                 tag_clk;
   logic [5:1]           stage_clk;
-  logic                 sum_clk [ZONES];
+  logic                 sum_clk;
   logic [5:0]           stage_valid;                       // bit s: stage s holds a word
   logic [5:0]           stage_last;
   logic                 flag_first;
   logic [5:1]           stage_flag;                        // bit s: stage s holds a word with a non-zero bin
   logic [4:0]           flagged;                           // the same for stages 0 to 4
-  logic [4:0]           tag_row;
-  logic [3:0]           tag_column;
   logic [7:0]           distance_x [BINS];
   logic [7:0]           distance_y;
   logic [13:0]          square_x [BINS];                   // square without bit 1
@@ -77,8 +70,9 @@ module bct_lane #(
   logic                 fresh;
 
   // NEXT CANDIDATE
-  // The center of the next pass is ready long before the pass starts, so the
-  // first word of a pass only loads it.
+  // The pass number changes only at a pass's first word, and the grid only at
+  // the swap before the frame's first word, so the next center is settled
+  // long before the first word of a pass loads it.
   assign next_candidate = 6'(next_pass * LANES + LANE);
   assign next_column = 3'(next_candidate % 7);
   assign next_row = 3'(next_candidate / 7);
@@ -88,48 +82,36 @@ module bct_lane #(
   assign step_signed = signed'({1'b0, step});
   assign next_shift_x = next_offset_x * step_signed;
   assign next_shift_y = next_offset_y * step_signed;
-  assign next_center_x_value = signed'({2'b00, reference_x}) + next_shift_x;
-  assign next_center_y_value = signed'({2'b00, reference_y}) + next_shift_y;
+  assign next_center_x = signed'({2'b00, reference_x}) + next_shift_x;
+  assign next_center_y = signed'({2'b00, reference_y}) + next_shift_y;
 
   assign load_center = word_valid && word_first;
   assign word_active = load_center ? next_active : active;
 
-  // The next center changes only with the pass number, at a pass's first
-  // word, and with the grid, which the tile takes at the swap before the
-  // frame's first cycle. So its registers load in that cycle, at a pass's
-  // first word and in the cycle after.
   bct_clock_gate u_center_gate (
     .clk       (clk),
-    .enable    (reset || frame_start || load_center || center_due),
+    .enable    (reset || load_center),
     .scan_en   (scan_en),
     .gated_clk (center_clk)
   );
 
   always_ff @(posedge center_clk) begin
-    next_center_x <= next_center_x_value;
-    next_center_y <= next_center_y_value;
     if (reset) begin
       next_pass <= '0;
       active <= 1'b0;
-      center_due <= 1'b0;
     end else begin
-      center_due <= load_center;
-      if (load_center) begin
-        next_pass <= next_pass == PASS_BITS'(PASSES - 1) ? '0 : next_pass + 1'b1;
-        active <= next_active;
-      end
+      next_pass <= next_pass == PASS_BITS'(PASSES - 1) ? '0 : next_pass + 1'b1;
+      active <= next_active;
     end
-    if (load_center) begin
-      center_x <= next_center_x;
-      center_y <= next_center_y;
-    end
+    center_x <= next_center_x;
+    center_y <= next_center_y;
   end
 
   // STAGE VALIDS
   // Every word of an active lane takes stage 0 and its valid and last bits
-  // travel on, so the pass end is seen as before. Only a word with a non-zero
-  // bin takes stages 1 to 5, because an all-zero word adds nothing to a zone.
-  // Its flag comes from the stream a cycle after its tag.
+  // travel on, so the pass end is seen as before. Only a flagged word takes
+  // stages 1 to 5, because an all-zero word adds nothing to a zone. The flag
+  // comes from the stream a cycle after the word's tag.
   assign flag_first = stage_valid[0] && word_flag;
   assign flagged = {stage_flag[4:1], flag_first};
 
@@ -145,13 +127,6 @@ module bct_lane #(
     end
   end
 
-  bct_clock_gate u_tag_gate (
-    .clk       (clk),
-    .enable    (word_valid && word_active),
-    .scan_en   (scan_en),
-    .gated_clk (tag_clk)
-  );
-
   // Stage s loads only when stage s-1 holds a flagged word, so a stage that is
   // passed an unflagged word keeps the flagged word before it.
   for (genvar s = 1; s <= 5; s++) begin : g_stage
@@ -163,12 +138,6 @@ module bct_lane #(
     );
   end
 
-  // STAGE 0: WORD TAG
-  always_ff @(posedge tag_clk) begin
-    tag_row <= word_row;
-    tag_column <= word_column;
-  end
-
   // STAGE 1: DISTANCES
   assign center_x_wide = {center_x[8], center_x};
   assign center_y_wide = {center_y[8], center_y};
@@ -177,7 +146,7 @@ module bct_lane #(
     logic signed [9:0] bin_y;
     logic signed [9:0] forward_y;
     logic signed [9:0] backward_y;
-    bin_y = signed'({3'b000, tag_row, tile_id});
+    bin_y = signed'({3'b000, stage_row, tile_id});
     forward_y = bin_y - center_y_wide;
     backward_y = center_y_wide - bin_y;
     distance_y <= forward_y[9] ? backward_y[7:0] : forward_y[7:0];
@@ -185,7 +154,7 @@ module bct_lane #(
       logic signed [9:0] bin_x;
       logic signed [9:0] forward_x;
       logic signed [9:0] backward_x;
-      bin_x = signed'({3'b000, tag_column, 3'(b)});
+      bin_x = signed'({3'b000, stage_column, 3'(b)});
       forward_x = bin_x - center_x_wide;
       backward_x = center_x_wide - bin_x;
       distance_x[b] <= forward_x[9] ? backward_x[7:0] : forward_x[7:0];
@@ -241,19 +210,20 @@ module bct_lane #(
   end
 
   // STAGE 6: ZONE SUMS
-  // A sum restarts with the first word after a pass end, flagged or not, so it
-  // holds the finished pass for the shadow until then, also while the lane is
-  // idle. Otherwise a sum loads only when a flagged word adds to its zone.
-  for (genvar z = 0; z < ZONES; z++) begin : g_zone
-    bct_clock_gate u_sum_gate (
-      .clk       (clk),
-      .enable    (stage_valid[5] && (fresh || (stage_flag[5] && (|partial[z])))),
-      .scan_en   (scan_en),
-      .gated_clk (sum_clk[z])
-    );
+  // A sum restarts with the first word after a pass end, so it holds the
+  // finished pass for the shadow until then, also while the lane is idle. The
+  // stream flags a pass's first word whatever its bins, so the sums load only
+  // for flagged words and still restart.
+  bct_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (stage_flag[5]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
 
-    always_ff @(posedge sum_clk[z]) begin
-      sums[z] <= (fresh ? '0 : sums[z]) + (stage_flag[5] ? ZONE_SUM_BITS'(partial[z]) : '0);
+  always_ff @(posedge sum_clk) begin
+    for (int z = 0; z < ZONES; z++) begin
+      sums[z] <= (fresh ? '0 : sums[z]) + ZONE_SUM_BITS'(partial[z]);
     end
   end
 

@@ -4,13 +4,14 @@ module bct_stream (
   input  logic        reset,
   input  logic        scan_en,
   input  logic        start,
-  output logic        frame_start,
   output logic        running,
   output logic        word_valid,
   output logic        word_first,
   output logic        word_last,
   output logic [4:0]  word_row,
   output logic [3:0]  word_column,
+  output logic [4:0]  stage_row,
+  output logic [3:0]  stage_column,
   output logic        word_flag,
   output logic [3:0]  read_enable,
   output logic [6:0]  read_address,
@@ -27,7 +28,6 @@ module bct_stream (
   localparam int STAGES = 7;                              // word order to pass end, as in the lanes
   localparam int DELAYS = 4;                              // counts registers after the first, up to the lanes' adders
 
-  logic                 start_delayed;
   logic                 read_valid;
   logic [PASS_BITS-1:0] read_pass;
   logic [8:0]           read_word;
@@ -42,7 +42,7 @@ module bct_stream (
   logic [1:0]           data_bank;
   logic [63:0]          data_word;
   logic [63:0]          delay_counts [0:DELAYS];
-  logic                 delay_flag [0:DELAYS-1];       // the delay register holds a word with a non-zero bin
+  logic                 delay_flag [0:DELAYS-1];       // the delay register holds a flagged word
   logic                 delay_clk [0:DELAYS];
   logic                 init_busy;
   logic [6:0]           init_address;
@@ -53,12 +53,10 @@ module bct_stream (
   // have changed by the first read.
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_delayed <= 1'b0;
       read_valid <= 1'b0;
       read_pass <= '0;
       read_word <= '0;
     end else begin
-      start_delayed <= start;
       if (start) begin
         read_valid <= 1'b1;
         read_pass <= '0;
@@ -75,7 +73,6 @@ module bct_stream (
   end
 
   assign read_last_pass = read_pass == PASS_BITS'(PASSES - 1);
-  assign frame_start = start_delayed;
 
   // READ
   assign read_bank = read_word[5:4] + read_word[1:0];
@@ -88,6 +85,8 @@ module bct_stream (
   end
 
   // WORD TAG
+  // The lanes share one copy of the tag for their first stage, a cycle behind
+  // the word.
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
@@ -109,6 +108,8 @@ module bct_stream (
     word_row <= read_word[8:4];
     word_column <= read_word[3:0];
     word_last_pass <= read_last_pass;
+    stage_row <= word_row;
+    stage_column <= word_column;
     stage_last[1] <= word_last;
     for (int d = 2; d <= STAGES; d++) begin
       stage_last[d] <= stage_last[d-1];
@@ -129,7 +130,7 @@ module bct_stream (
   end
 
   always_comb begin
-    running = start || start_delayed || read_valid || word_valid;
+    running = start || read_valid || word_valid;
     for (int d = 1; d <= STAGES; d++) begin
       running = running || stage_valid[d];
     end
@@ -155,14 +156,15 @@ module bct_stream (
   // COUNTS DELAY
   // A word goes on towards the lanes' adders only if it has a non-zero bin,
   // because the lanes skip the all-zero words. A delay register that is passed
-  // an all-zero word keeps the word before it.
+  // an all-zero word keeps the word before it. The first word of a pass always
+  // goes on, because the lanes' zone sums restart with it.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int d = 0; d < DELAYS; d++) begin
         delay_flag[d] <= 1'b0;
       end
     end else begin
-      delay_flag[0] <= word_valid && (|data_word);
+      delay_flag[0] <= word_valid && (word_first || (|data_word));
       for (int d = 1; d < DELAYS; d++) begin
         delay_flag[d] <= delay_flag[d-1];
       end

@@ -235,12 +235,13 @@ module bct_tile (
   end
 
   // STREAM
-  logic                                frame_start;
   logic                                word_valid;
   logic                                word_first;
   logic                                word_last;
   logic [4:0]                          word_row;
   logic [3:0]                          word_column;
+  logic [4:0]                          stage_row;
+  logic [3:0]                          stage_column;
   logic                                word_flag;
   logic [3:0]                          stream_read_enable;
   logic [6:0]                          stream_read_address;
@@ -256,13 +257,14 @@ module bct_tile (
     .reset         (reset),
     .scan_en       (scan_en),
     .start         (swap_port),
-    .frame_start   (frame_start),
     .running       (stream_running),
     .word_valid    (word_valid),
     .word_first    (word_first),
     .word_last     (word_last),
     .word_row      (word_row),
     .word_column   (word_column),
+    .stage_row     (stage_row),
+    .stage_column  (stage_column),
     .word_flag     (word_flag),
     .read_enable   (stream_read_enable),
     .read_address  (stream_read_address),
@@ -403,23 +405,22 @@ module bct_tile (
     bct_lane #(
       .LANE (l)
     ) u_lane (
-      .clk         (clk_core),
-      .reset       (reset),
-      .scan_en     (scan_en),
-      .frame_start (frame_start),
-      .word_valid  (word_valid),
-      .word_first  (word_first),
-      .word_last   (word_last),
-      .word_row    (word_row),
-      .word_column (word_column),
-      .word_flag   (word_flag),
-      .counts      (counts),
-      .tile_id     (tile_id_port),
-      .step        (step),
-      .reference_x (reference_x),
-      .reference_y (reference_y),
-      .thresholds  (thresholds),
-      .sums        (lane_sums[l])
+      .clk          (clk_core),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .word_valid   (word_valid),
+      .word_first   (word_first),
+      .word_last    (word_last),
+      .stage_row    (stage_row),
+      .stage_column (stage_column),
+      .word_flag    (word_flag),
+      .counts       (counts),
+      .tile_id      (tile_id_port),
+      .step         (step),
+      .reference_x  (reference_x),
+      .reference_y  (reference_y),
+      .thresholds   (thresholds),
+      .sums         (lane_sums[l])
     );
   end
 

@@ -31,10 +31,9 @@ set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
 
 # OUTLINE
-# The core holds the logic and the eight SRAMs at the target utilization. Flops are counted at the
-# area of their scan twins, which replace them below, so that scan does not raise the utilization.
-# The band of four SRAM pairs along the south edge sets the width, and the height follows from the
-# area, rounded up to whole rows.
+# The band of four SRAM pairs along the south edge sets the width, and the frozen row count the
+# height. Flops are counted at the area of their scan twins, which replace them below, so that the
+# utilization reported is the one after scan.
 set logic_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,7 +48,6 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + $area}]
   }
 }
-set core_area [expr {($logic_area + $macro_area) / $utilization}]
 set pair_width [expr {2 * $sram_width + $accumulate_channel}]
 set band_width [expr {4 * $pair_width + 3 * $plain_channel}]
 
@@ -63,8 +61,10 @@ set site_width [ord::dbu_to_microns [$site_master getWidth]]
 set row_height [ord::dbu_to_microns [$site_master getHeight]]
 set sites [expr {int(ceil($band_width / $site_width))}]
 set width [expr {$sites * $site_width}]
-set rows [expr {int(ceil($core_area / $width / $row_height))}]
+set rows $core_rows
 set height [expr {$rows * $row_height}]
+set core_area [expr {$width * $height}]
+set reached [expr {($logic_area + $macro_area) / $core_area}]
 if {$height < $sram_height + 2 * $macro_halo + 10.0} {
   error "core of [format %.1f $height] um is too low for the SRAM band"
 }
@@ -76,7 +76,8 @@ file mkdir $::env(LEVEL_DIR)/reports
 set report [open $::env(LEVEL_DIR)/reports/outline.txt w]
 puts $report [format "%-22s %.1f" logic_area_um2 $logic_area]
 puts $report [format "%-22s %.1f" macro_area_um2 $macro_area]
-puts $report [format "%-22s %.2f" utilization $utilization]
+puts $report [format "%-22s %.2f" utilization_target $utilization]
+puts $report [format "%-22s %.4f" utilization $reached]
 puts $report [format "%-22s %.1f" core_area_um2 $core_area]
 puts $report [format "%-22s %.3f" width_um $width]
 puts $report [format "%-22s %.3f" height_um $height]

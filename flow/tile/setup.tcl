@@ -7,6 +7,9 @@ set sram_name_pattern {bank\D*([0-3])\D*?[._]([ab])\M}
 # FLOORPLAN
 set site asap7sc7p5t
 set utilization 0.62
+# The outline was fixed at RTL freeze by the first synthesis at the target utilization. Later RTL
+# changes keep it, so the rows are given and the utilization is what the netlist reaches in them.
+set core_rows 405
 set accumulate_channel 18.0                    ;# between A_k and B_k, pins facing
 set plain_channel 5.0                          ;# between pairs, backs facing
 set macro_halo 1.0
