@@ -41,9 +41,9 @@ module bct_stream (
   logic [1:0]           read_bank;
   logic [1:0]           data_bank;
   logic [63:0]          data_word;
-  logic [63:0]          delay_counts [0:DELAYS];
+  logic [63:0]          word_counts;
+  logic                 counts_clk;
   logic                 delay_flag [0:DELAYS-1];       // the delay register holds a flagged word
-  logic                 delay_clk [0:DELAYS];
   logic                 init_busy;
   logic [6:0]           init_address;
 
@@ -146,11 +146,11 @@ module bct_stream (
     .clk       (clk),
     .enable    (word_valid),
     .scan_en   (scan_en),
-    .gated_clk (delay_clk[0])
+    .gated_clk (counts_clk)
   );
 
-  always_ff @(posedge delay_clk[0]) begin
-    delay_counts[0] <= data_word;
+  always_ff @(posedge counts_clk) begin
+    word_counts <= data_word;
   end
 
   // COUNTS DELAY
@@ -172,20 +172,30 @@ module bct_stream (
   end
 
   for (genvar d = 1; d <= DELAYS; d++) begin : g_delay
+    logic [63:0] counts_d;
+    logic [63:0] counts_q;
+    logic        delay_clk;
+
+    if (d == 1) begin : g_first
+      assign counts_d = word_counts;
+    end else begin : g_next
+      assign counts_d = g_delay[d-1].counts_q;
+    end
+
     bct_clock_gate u_gate (
       .clk       (clk),
       .enable    (delay_flag[d-1]),
       .scan_en   (scan_en),
-      .gated_clk (delay_clk[d])
+      .gated_clk (delay_clk)
     );
 
-    always_ff @(posedge delay_clk[d]) begin
-      delay_counts[d] <= delay_counts[d-1];
+    always_ff @(posedge delay_clk) begin
+      counts_q <= counts_d;
     end
   end
 
   assign word_flag = delay_flag[0];
-  assign counts = delay_counts[DELAYS];
+  assign counts = g_delay[DELAYS].counts_q;
 
   // CLEAR
   // The last pass clears each word one cycle behind its read. After reset all
