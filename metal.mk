@@ -80,7 +80,8 @@ $(bct_metal_NETLIST): $(bct_metal_DIR)/stamps/synth.stamp
 bct_metal_PATCH := $(bct_metal_DIR)/eco/patch.txt
 
 # A gate's net that lies further than this from the register being patched is built again beside it
-# from spares, rather than wired across the die.
+# from spares, rather than wired across the die. A changed register is measured from its old next-state
+# net, so that a register standing apart from its cone still reuses the cone's nets.
 METAL_REUSE_REACH_UM := 60
 
 $(bct_metal_DIR)/stamps/patch.stamp: private STAMP_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(bct_metal_MACRO_LEFS) \

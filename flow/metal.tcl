@@ -14,10 +14,40 @@ file mkdir $reports
 # top the register block's read data registers stand in the channel beside the fit, where no spare
 # can stand, up to 60 um from the read mux, and the base drives them across that distance too.
 set spare_reach 80.0
+
+# A stand-in master (a NAND2 for an inverter) loads its input twice and is slower, so it is taken
+# only where the nearest spare of the cell's own master lies more than this much wire further.
+set stand_in_um 15.0
 set spare_prefix spare_
 
-proc spare_twin {master} {
-  return [regsub {^DFFHQNx} $master SDFHx]
+# STAND-IN MASTERS
+# A new cell can also take a spare of a wider master with two inputs joined: an inverter a NAND2,
+# and a NOR2 an AOI21. A patch that rebuilds a read mux can need more inverters and NOR2 near one
+# register than the clusters beside it hold, and the next cell of the right master is then far.
+set stand_ins {
+  INVx1 {NAND2x1 {A {A B}}}
+  NOR2x1 {AOI21x1 {A {A1 A2} B B}}
+}
+
+# Masters that can take a new cell, its own first.
+proc spare_masters {master} {
+  set master [regsub {^DFFHQNx} $master SDFHx]
+  set masters [list $master]
+  regexp {^([^_]+)(_.*)$} $master -> function suffix
+  if {[dict exists $::stand_ins $function]} {
+    lappend masters [lindex [dict get $::stand_ins $function] 0]$suffix
+  }
+  return $masters
+}
+
+# Pins of a spare that take a pin of the new cell.
+proc spare_pins {master spare pin} {
+  regexp {^([^_]+)_} $master -> function
+  if {[regsub {^DFFHQNx} $master SDFHx] eq [[$spare getMaster] getName]} {
+    return [list $pin]
+  }
+  set pins [lindex [dict get $::stand_ins $function] 1]
+  return [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : [list $pin]}]
 }
 
 proc tie_net {net} {
@@ -181,9 +211,25 @@ patch {
     return $best
   }
 
+  # Wire of a new cell on a spare: the sum over its nets, and the furthest pin of the base that it
+  # must reach.
+  proc spare_cost {nets spare masters stand_in_cost} {
+    lassign [location $spare] spare_x spare_y
+    set cost [expr {[[$spare getMaster] getName] eq [lindex $masters 0] ? 0 : $stand_in_cost}]
+    set far 0
+    foreach net $nets {
+      lassign $net base new
+      incr cost [nearest_point $spare_x $spare_y [concat $base $new]]
+      if {[llength $base] > 0} {
+        set far [expr {max($far, [nearest_point $spare_x $spare_y $base])}]
+      }
+    }
+    return [list $cost $far]
+  }
+
+  set stand_in_cost [ord::microns_to_dbu $stand_in_um]
   set chosen [dict create]
-  set report [open $reports/metal_spares.txt w]
-  puts $report [format "%-36s %-24s %-28s %-12s %s" cell master spare distance_um wire_um]
+  set order {}
   set waiting [dict keys $cells]
   while {[llength $waiting] > 0} {
     set best ""
@@ -201,22 +247,19 @@ patch {
       if {[llength $nets] == 0} {
         continue
       }
-      set master [spare_twin [dict get $cells $name]]
-      if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
-        error "metal: no free spare $master is left for $name"
+      set masters [spare_masters [dict get $cells $name]]
+      set candidates {}
+      foreach master $masters {
+        if {[dict exists $free $master]} {
+          lappend candidates {*}[dict get $free $master]
+        }
+      }
+      if {[llength $candidates] == 0} {
+        error "metal: no free spare [join $masters " or "] is left for $name"
       }
       set nearest ""
-      foreach spare [dict get $free $master] {
-        lassign [location $spare] spare_x spare_y
-        set cost 0
-        set far 0
-        foreach net $nets {
-          lassign $net base new
-          incr cost [nearest_point $spare_x $spare_y [concat $base $new]]
-          if {[llength $base] > 0} {
-            set far [expr {max($far, [nearest_point $spare_x $spare_y $base])}]
-          }
-        }
+      foreach spare $candidates {
+        lassign [spare_cost $nets $spare $masters $stand_in_cost] cost far
         if {$nearest eq "" || $far < [lindex $nearest 1]} {
           set nearest [list $spare $far]
         }
@@ -231,7 +274,7 @@ patch {
       lassign $nearest spare far
       if {[ord::dbu_to_microns $far] > $spare_reach} {
         error [format "metal: the nearest free spare %s for %s, %s, lies %.1f um from a net that it joins, beyond the reach of %.1f um" \
-          $master $name [$spare getName] [ord::dbu_to_microns $far] $spare_reach]
+          [[$spare getMaster] getName] $name [$spare getName] [ord::dbu_to_microns $far] $spare_reach]
       }
     }
     if {$best eq ""} {
@@ -239,12 +282,19 @@ patch {
     }
     lassign $best name spare far
     set master [[$spare getMaster] getName]
-    set distance_um [ord::dbu_to_microns $far]
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
     dict set chosen $name $spare
+    lappend order $name
     set waiting [lsearch -all -inline -not -exact $waiting $name]
-    puts $report [format "%-36s %-24s %-28s %-12.1f %.1f" $name $master [$spare getName] $distance_um \
-      [ord::dbu_to_microns $best_cost]]
+  }
+
+  set report [open $reports/metal_spares.txt w]
+  puts $report [format "%-36s %-24s %-28s %-12s %s" cell master spare distance_um wire_um]
+  foreach name $order {
+    set spare [dict get $chosen $name]
+    lassign [spare_cost [cell_nets $name] $spare [spare_masters [dict get $cells $name]] $stand_in_cost] cost far
+    puts $report [format "%-36s %-24s %-28s %-12.1f %.1f" $name [[$spare getMaster] getName] [$spare getName] \
+      [ord::dbu_to_microns $far] [ord::dbu_to_microns $cost]]
   }
 
   # NEW REGISTERS ON SPARE FLOPS
@@ -282,8 +332,13 @@ patch {
   set nets [dict create]
   foreach connection $connections {
     lassign $connection name pin net
-    if {[dict exists $chosen $name] && [[[dict get $chosen $name] findITerm $pin] isOutputSignal]} {
-      set own [[[dict get $chosen $name] findITerm $pin] getNet]
+    if {![dict exists $chosen $name]} {
+      continue
+    }
+    set spare [dict get $chosen $name]
+    set iterm [$spare findITerm [lindex [spare_pins [dict get $cells $name] $spare $pin] 0]]
+    if {[$iterm isOutputSignal]} {
+      set own [$iterm getNet]
       dict set nets $net [expr {$own ne "NULL" ? $own : [odb::dbNet_create $block $net]}]
     }
   }
@@ -294,21 +349,29 @@ patch {
   }
   foreach connection $connections {
     lassign $connection name pin net_name
-    set inst [expr {[dict exists $chosen $name] ? [dict get $chosen $name] : [$block findInst $name]}]
-    set iterm [$inst findITerm $pin]
     set net [expr {[dict exists $nets $net_name] ? [dict get $nets $net_name] : [$block findNet $net_name]}]
     if {$net eq "NULL"} {
       error "metal: the base has no net $net_name"
     }
-    if {[$iterm getNet] eq $net} {
-      continue
+    if {[dict exists $chosen $name]} {
+      set inst [dict get $chosen $name]
+      set pins [spare_pins [dict get $cells $name] $inst $pin]
+    } else {
+      set inst [$block findInst $name]
+      set pins [list $pin]
     }
-    if {[$iterm getNet] ne "NULL"} {
-      dict set touched [$iterm getNet] 1
-      $iterm disconnect
+    foreach spare_pin $pins {
+      set iterm [$inst findITerm $spare_pin]
+      if {[$iterm getNet] eq $net} {
+        continue
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [$iterm getNet] 1
+        $iterm disconnect
+      }
+      $iterm connect $net
+      dict set touched $net 1
     }
-    $iterm connect $net
-    dict set touched $net 1
   }
 
   # REPEATERS

@@ -373,3 +373,171 @@ and virtual paths, non-default rules and block vias has not been exercised,
 because the router's wires for this patch hold only paths, points, cut vias
 and patches. The byte comparison with the splice would stop a stage that
 got them wrong.
+
+Rebuild on the new base top
+---------------------------
+
+The base top was placed and routed again on the new tile views, with the
+top's RTL unchanged, and then once more after a small tile change. We
+rebuilt the stage on both. On the first the patch grew from 15 to 34 cells
+and the stage missed setup. On the second, with the fix below, the patch
+has its 15 cells again and the stage meets setup and hold.
+
+Patch size
+~~~~~~~~~~
+
+The 34 cells (10 ``INVx1``, 9 ``NOR2x1``, 5 ``OAI21x1``, 5 ``AOI21x1``,
+2 ``NAND2x1``, 2 ``XOR2x2`` and the flag's register) came from the read mux
+cone of ``read_data_q[8]``, which the patch rebuilt from the select and
+configuration registers instead of tapping the base's ``OA332x1`` terms.
+Synthesis was not the cause. The patch reuses a net of the base only within
+``METAL_REUSE_REACH_UM`` (60 um) of the register being patched, and that
+distance was taken from the register itself. The read data registers stand
+in the channel beside the fit, apart from the read mux, and the base's last
+gate of each (an inverter) already drives them across that gap. Once the
+new placement put a register further than 60 um from its mux terms, every
+term was refused and built again from its leaves.
+
+We could not repeat the first base, which the second replaced, so we showed
+the effect on the current base with the same two syntheses. Only the reach
+or the place of one register in a copy of the base DEF was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch derivation on the current base
+     - Cells, reach from the register
+     - Cells, reach from the old next-state net
+   * - reach 60 um, the setting
+     - 15
+     - 15
+   * - reach 52 to 100 um
+     - 15
+     - 15
+   * - reach 30 to 51 um
+     - 37
+     - 15 (also at 20 and 25 um)
+   * - ``read_data_q[8]`` moved 40 um west, reach 60 um
+     - 33
+     - 15
+
+On this base ``read_data_q[9]`` stands 40 um west of its last gate, and its
+``ID`` select term (``net692``, from ``rebuffer692``) lies 51.1 um from the
+register, which is where the first column jumps.
+
+Fix
+~~~
+
+``scripts/eco_patch.py`` now anchors a changed register at the box of its old
+next-state net, from the base's last gate to the register, and measures the
+reach from that box. The new last gate takes a spare beside the cone in any
+case, so that is where a tap adds wire. New registers keep their anchors at
+their readers or at the registers that they read. The tile's ECO passes no
+reach and so takes the old path: its patch and report are byte for byte
+those of the previous script. On this base the metal patch at 60 um is also
+byte for byte the previous one (15 cells, 14 nets reused), so the stage's
+databases did not change.
+
+Timing
+~~~~~~
+
+On the first base the 34 cells missed setup by 50.1 ps, on
+``select_read_q[13]`` to ``read_data_q[2]``, because the far spares hung
+long taps on x1 cells. The stand-in masters (an inverter on a spare
+``NAND2x1`` with joined inputs, a NOR2 on an ``AOI21x1`` with joined A
+inputs, taken only where they lie more than 15 um nearer than the cell's own
+master) brought that to -4.7 ps. They stay in ``flow/metal.tcl``, and none is
+used on the current base.
+
+On the current base the 14 gates stand in clusters c6, c7 and c9 and the
+flag's register on ``spare_c7_sdfh_0``. The furthest spare is 62.1 um from a
+net that it joins (``spare_c6_nand2_1``). The worst path of the metal top is
+the base's own ``res_ready`` to ``u_result.res_valid_q``, which the patch
+does not touch::
+
+   setup/func/SS: 0.035242 ns (at least 0), res_ready to u_result.res_valid_q$_DFF_P_/D
+   hold/func/FF: 0.011809 ns (at least 0), u_reg_block.select_commit_q$_DFF_P_/QN to u_reg_block.select_shift_q$_DFF_P_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Base top
+     - Metal top
+   * - setup, func, SS, stage
+     - +29.7
+     - +29.6
+   * - hold, func, FF, stage
+     - +11.9
+     - +11.9
+   * - setup, shift, SS, stage
+     - +163.6
+     - +163.6
+   * - setup, func, SS, sign-off
+     - not run
+     - +35.2
+   * - hold, func, FF, sign-off
+     - not run
+     - +11.8
+   * - setup, shift, SS, sign-off
+     - not run
+     - +155.3
+   * - router markers
+     - 0
+     - 0
+
+The patched endpoints keep a wide margin at the slow corner (stage
+figures, extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup, base (ps)
+     - Setup, metal (ps)
+     - Hold at FF, metal (ps)
+   * - ``read_data_q[2]``
+     - +222.9
+     - +192.2
+     - +51.0
+   * - ``read_data_q[8]``
+     - +202.7
+     - +174.8
+     - +71.6
+   * - ``read_data_q[9]``
+     - +202.1
+     - +165.8
+     - +69.0
+   * - flag register (``spare_c7_sdfh_0``)
+     - none
+     - +99.0
+     - +74.8
+
+The flag's worst path runs from ``u_result.r3_update_y_q[10]`` through
+``rebuffer4254`` into the XOR2 and two OAI21 of c7. With that margin we did
+not make the spare choice timing-driven. Nearest first is still blind to
+slack, and a base that puts the patched registers far from every cluster
+again could need it.
+
+Checks
+~~~~~~
+
+- The spliced DEF and the DEF of the routed database are equal byte for
+  byte.
+- 35 nets changed (21 rerouted, 14 added), no net outside the patch was
+  rewired and no special net changed.
+- The mask list passed: M1 to M7 and V1 to V6 changed, 617 via placements
+  and no cell placement, and no base layer.
+- ``scripts/check_metal_db.tcl`` passed on the final database.
+- ``make checks-metal`` passed: scan shift through all 38 chains (3,208 own
+  flops, each read 16 times) and the four-state reset check on the patched
+  RTL and on the netlist.
+- ``make bct_metal-equiv`` proved the final netlist equal to the patched RTL.
+- ``make metal-bench-base`` passed, with 8 mismatches on ``ID`` and
+  ``STATUS`` alone.
+- ``signoff run ... --only frozen,slack`` gave ``SIGNOFF PARTIAL`` with both
+  groups passed: no cell added, removed, resized or moved, 35 nets rerouted,
+  and 42 slack items passed.
+
+Not run on this base: the other sign-off groups of the metal top, any
+sign-off of the base top, flat timing across the hierarchy and the hand-off.

@@ -329,8 +329,8 @@ class Patch:
             self.resub.pool = {signature: list(members) for signature, members in pool.items()}
 
     def within_reach(self, net, anchor):
-        # With a reach, a gate's output further than that from the register being patched is built
-        # again beside it; registers and ports are taken wherever they are.
+        # With a reach, a gate's output further than that from the anchor of the register being patched
+        # is built again beside it. Registers and ports are taken wherever they are.
         if self.reach is None or anchor is None or net not in self.layout.driver:
             return True
         inst, _ = self.layout.driver[net]
@@ -349,15 +349,33 @@ class Patch:
 
     def box_distance(self, net, anchor):
         # With a reach, from the box of all the net's placed pins, so that a new load joins the copy of
-        # a signal whose wires already pass nearby and adds the least wire to it.
-        points = [self.layout.location[inst] for inst, _ in [self.layout.driver[net]] + self.layout.loads[net]
-                  if inst in self.layout.location]
-        if not points:
+        # a signal whose wires already pass nearby and adds the least wire to it. The anchor is a point
+        # or a box.
+        box = self.net_box(net)
+        if box is None:
             return 0
+        low_x, low_y, high_x, high_y = anchor if len(anchor) == 4 else anchor + anchor
+        return (max(0, box[0] - high_x, low_x - box[2])
+                + max(0, box[1] - high_y, low_y - box[3]))
+
+    def net_box(self, net):
+        pins = ([self.layout.driver[net]] if net in self.layout.driver else []) + self.layout.loads[net]
+        points = [self.layout.location[inst] for inst, _ in pins if inst in self.layout.location]
+        if not points:
+            return None
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
-        return (max(0, min(xs) - anchor[0], anchor[0] - max(xs))
-                + max(0, min(ys) - anchor[1], anchor[1] - max(ys)))
+        return (min(xs), min(ys), max(xs), max(ys))
+
+    def register_anchor(self, register):
+        # With a reach, a changed register is anchored at the box of its old next-state net, from the
+        # base's last gate to the register. A register can stand far from its cone, as the top's read
+        # data registers do in the channel beside the fit, and a reach from the register alone then
+        # refuses the cone's own nets and rebuilds them from their leaves.
+        location = self.layout.location[register]
+        if self.reach is None:
+            return location
+        return self.net_box(self.layout.pins[register]["D"]) or location
 
     def net(self, eco_net, anchor):
         if eco_net in self.nets:
@@ -652,7 +670,8 @@ def main():
     parser.add_argument("--keep-unread", action="store_true",
                         help="leave the cells that the change leaves unread in place")
     parser.add_argument("--reach", type=float,
-                        help="microns from the register being patched within which a gate's net is reused")
+                        help="microns from a changed register's old next-state net, or from a new register's "
+                        "readers, within which a gate's net is reused")
     args = parser.parse_args()
 
     directions, blocks = read_lef(args.lef)
@@ -714,7 +733,7 @@ def main():
             if eco.directions[eco.masters[inst]].get(pin) == "OUTPUT" and eco_net in patch.nets:
                 patch.resub.add(patch.nets[eco_net], signatures.of(eco, eco_cache, eco_net))
     for inst in changed:
-        net = patch.net(eco.pins[inst]["D"], layout.location[inst])
+        net = patch.net(eco.pins[inst]["D"], patch.register_anchor(inst))
         patch.connections.append((inst, "D", net))
         rewired.append((inst, "D"))
     for inst in added:
