@@ -46,32 +46,32 @@ bct-metal,timed_endpoints,15096
 bct-metal,wire_length_um,230961
 bct_fit,bench_frame_cycles,3599
 bct_fit,bench_shift_latency_cycles,3660
-bct_fit,cell_area_um2,1416.53
+bct_fit,cell_area_um2,1416.42
 bct_fit,core_area_um2,1910.83
 bct_fit,die_area_um2,1910.83
 bct_fit,excepted_endpoints,4
 bct_fit,exceptions,4
 bct_fit,hold_slack_ns,0.005982
 bct_fit,period_ns,0.7407
-bct_fit,power_mw,0.821413
-bct_fit,setup_slack_ns,0.001483
+bct_fit,power_mw,0.821418
+bct_fit,setup_slack_ns,0.001467
 bct_fit,synth_cells,6232
 bct_fit,timed_endpoints,9876
-bct_fit,wire_length_um,32563.2
+bct_fit,wire_length_um,32552.6
 bct_tile,bench_frame_cycles,3599
 bct_tile,bench_shift_latency_cycles,3660
-bct_tile,cell_area_um2,8977.46
+bct_tile,cell_area_um2,9143.98
 bct_tile,core_area_um2,16829
 bct_tile,die_area_um2,16829
 bct_tile,excepted_endpoints,16
 bct_tile,exceptions,4
-bct_tile,hold_slack_ns,0.002317
+bct_tile,hold_slack_ns,0.004804
 bct_tile,period_ns,0.7407
-bct_tile,power_mw,87.8754
-bct_tile,setup_slack_ns,0.003011
-bct_tile,synth_cells,49863
-bct_tile,timed_endpoints,41226
-bct_tile,wire_length_um,354522
+bct_tile,power_mw,78.1827
+bct_tile,setup_slack_ns,0.002965
+bct_tile,synth_cells,51351
+bct_tile,timed_endpoints,41558
+bct_tile,wire_length_um,345501
 bct_tile-eco,bench_frame_cycles,3599
 bct_tile-eco,bench_shift_latency_cycles,3660
 bct_tile-eco,cell_area_um2,8991.34

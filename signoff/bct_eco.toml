@@ -28,7 +28,7 @@ gds = "build/bct_fit/final/6_final.gds"
 # Each partition's current at the top, from its own whole sign-off run on the
 # workload (runs/signoff.csv), so that the top's grid carries it.
 [power]
-macro_mw.bct_tile = 87.9
+macro_mw.bct_tile = 78.2
 macro_mw.bct_fit = 0.82
 
 [[mode]]
