@@ -81,6 +81,9 @@ def main():
         print(f"{key:<22} {value}")
     for name in moved:
         print(f"moved  {name}  {' '.join(base[name][1])} -> {' '.join(eco[name][1])}")
+    # The sign-off's frozen table of the revision lists these.
+    for name in sorted(removed):
+        print(f"removed  {name}")
     if share > args.limit_pct:
         sys.exit(f"FAIL {args.eco}: {share:.2f}% of the {len(base)} cells added or moved, over {args.limit_pct}%")
     print(f"PASS {share:.2f}% of the {len(base)} cells added or moved, within {args.limit_pct}%")

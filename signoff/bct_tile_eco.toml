@@ -74,43 +74,49 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 # The revision is the base's final layout with the patch of the multiplicity change. Two kinds of
 # change are expected. The eight add_mult registers are new sinks on existing leaves of their own
 # unit's clock gate. The cells listed after them formed the old next-state cones of the write_count
-# registers and were left unread once those registers read the new logic, so they are removed.
+# registers and were left unread once those registers read the new logic, so they are removed. The
+# list is the removed lines of the stage's change report (scripts/eco_change.py) on the current base.
 [frozen]
 start = "build/bct_tile/final/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "g_bank[*].u_accumulate.add_mult[*]$_DFF_P_",
-  "_062483_", "_062689_", "_062703_", "_062710_", "_062845_", "_062847_", "_063151_", "_063152_",
-  "_063153_", "_063154_", "_063155_", "_063156_", "_063157_", "_063158_", "_063159_", "_063160_",
-  "_063161_", "_063162_", "_063173_", "_063174_", "_063175_", "_063176_", "_063177_", "_063178_",
-  "_063179_", "_063180_", "_063181_", "_063185_", "_063186_", "_063187_", "_063188_", "_063189_",
-  "_063190_", "_063191_", "_063192_", "_063193_", "_063194_", "_063195_", "_063196_", "_063197_",
-  "_063198_", "_063199_", "_063200_", "_063203_", "_063204_", "_063205_", "_063206_", "_063207_",
-  "_063208_", "_063313_", "_063314_", "_063315_", "_063316_", "_063317_", "_063318_", "_063319_",
-  "_063320_", "_063321_", "_063322_", "_063323_", "_063324_", "_063325_", "_063326_", "_063327_",
-  "_063328_", "_063329_", "_063330_", "_063331_", "_063332_", "_063333_", "_064210_", "_064211_",
-  "_064212_", "_064213_", "_064214_", "_064215_", "_064216_", "_064217_", "_064218_", "_064219_",
-  "_064220_", "_064221_", "_064222_", "_064223_", "_064224_", "_064225_", "_064226_", "_064227_",
-  "_064228_", "_064229_", "_064230_", "_064231_", "_064232_", "_075685_", "_075686_", "_075687_",
-  "_075688_", "_076925_", "_076926_", "_078077_", "_078078_", "_078079_", "_078080_", "_078081_",
-  "_078082_", "_078083_", "_078084_", "_078085_", "_078086_", "_078087_", "_079108_", "_079109_",
-  "_079110_", "_079111_", "_079112_", "_079113_", "_079114_", "_079115_", "_079333_", "_079334_",
-  "_079391_", "_079392_", "_089069_", "_089070_", "_089071_", "_089072_", "_089073_", "_089074_",
-  "_089092_", "_089357_", "_090019_", "_090020_", "_090021_", "_090022_", "_090023_", "_090024_",
-  "_090025_", "_090026_", "_090027_", "_090086_", "_090087_", "_090088_", "_090089_", "_090090_",
-  "_090091_", "_090092_", "_090093_", "_090094_", "_090406_", "_090407_", "_090408_", "_090409_",
-  "_090412_", "_090413_", "_090415_", "_090416_", "_090417_", "_090418_", "_090419_", "_090420_",
-  "_090421_", "_090422_", "_090423_", "_090424_", "_090425_", "_090426_", "_090429_", "_093300_",
-  "_093301_", "_093302_", "_093303_", "_093304_", "_093305_", "_093585_", "_094020_", "_094036_",
-  "_094037_", "_094038_", "_094039_", "_094040_", "_094041_", "_094042_", "_094043_", "_094044_",
-  "_094045_", "_094046_", "_094047_", "_094048_", "_094049_", "_094050_", "_094051_", "_094052_",
-  "_094053_", "_094054_", "_094055_", "_094056_", "_094057_", "_094058_", "_094164_", "_094165_",
-  "_094166_", "_094167_", "_094168_", "_094169_", "_094187_", "_094364_", "_094365_", "_094366_",
-  "_094367_", "_094368_", "_094369_", "_094370_", "_094371_", "_094372_", "_094373_", "_094374_",
-  "_094375_", "_094376_", "_094377_", "_094378_", "_094379_", "_094380_", "_094481_", "_094482_",
-  "_094483_", "_094484_", "_094485_", "_094486_", "_094487_", "_094488_", "_094489_", "_094490_",
-  "_094491_", "_094492_", "_094493_", "_094494_", "_094495_", "_094496_", "_094497_", "_094498_",
-  "_094499_", "_094500_", "_094501_", "_094502_", "_094503_",
+  "_063596_", "_063597_", "_063598_", "_063599_", "_063600_", "_063601_", "_063602_",
+  "_063603_", "_063604_", "_063605_", "_063606_", "_063607_", "_063608_", "_063609_",
+  "_063610_", "_063611_", "_063612_", "_063623_", "_063624_", "_063625_", "_063626_",
+  "_063627_", "_063628_", "_063629_", "_063630_", "_063631_", "_063716_", "_063717_",
+  "_063718_", "_063719_", "_063720_", "_063721_", "_063722_", "_063723_", "_063724_",
+  "_063725_", "_063726_", "_064150_", "_064151_", "_064152_", "_064153_", "_064154_",
+  "_064155_", "_064156_", "_064157_", "_064158_", "_064159_", "_064160_", "_064161_",
+  "_064162_", "_064163_", "_064164_", "_064165_", "_064166_", "_064167_", "_064168_",
+  "_064169_", "_064170_", "_064171_", "_064172_", "_064173_", "_064174_", "_064175_",
+  "_064176_", "_064177_", "_064178_", "_064894_", "_064895_", "_064896_", "_064897_",
+  "_064898_", "_064899_", "_064900_", "_064901_", "_065212_", "_065213_", "_065219_",
+  "_065220_", "_065221_", "_065222_", "_065223_", "_065224_", "_065225_", "_065226_",
+  "_065227_", "_065228_", "_065229_", "_065230_", "_065231_", "_065232_", "_077396_",
+  "_077409_", "_077440_", "_077441_", "_077442_", "_077443_", "_077444_", "_077445_",
+  "_077446_", "_077447_", "_077448_", "_077760_", "_077761_", "_078074_", "_078075_",
+  "_078076_", "_078077_", "_078078_", "_078079_", "_078080_", "_078081_", "_080294_",
+  "_080295_", "_080296_", "_080297_", "_081363_", "_081364_", "_081365_", "_081366_",
+  "_081404_", "_081452_", "_081453_", "_081454_", "_081455_", "_081456_", "_081457_",
+  "_081458_", "_081459_", "_081460_", "_081461_", "_089759_", "_089760_", "_089761_",
+  "_089762_", "_089763_", "_089967_", "_089972_", "_089979_", "_089980_", "_089981_",
+  "_089987_", "_089991_", "_089992_", "_090954_", "_090955_", "_090956_", "_090957_",
+  "_091287_", "_091298_", "_091299_", "_091406_", "_091410_", "_091411_", "_091412_",
+  "_091413_", "_091414_", "_091424_", "_091426_", "_091431_", "_091432_", "_091433_",
+  "_091434_", "_091435_", "_091436_", "_091437_", "_091438_", "_091439_", "_091440_",
+  "_091441_", "_091442_", "_091443_", "_091444_", "_091445_", "_091446_", "_094372_",
+  "_094373_", "_094374_", "_094375_", "_094376_", "_094383_", "_094384_", "_094385_",
+  "_094386_", "_094387_", "_094445_", "_094472_", "_094473_", "_094511_", "_094512_",
+  "_094514_", "_094515_", "_094938_", "_094939_", "_094942_", "_094943_", "_095008_",
+  "_095009_", "_095010_", "_095011_", "_095012_", "_095013_", "_095014_", "_095015_",
+  "_095016_", "_095017_", "_095018_", "_095019_", "_095020_", "_095021_", "_095022_",
+  "_095023_", "_095029_", "_095030_", "_095031_", "_095032_", "_095033_", "_095034_",
+  "_095035_", "_095036_", "_095037_", "_095038_", "_095039_", "_095040_", "_095199_",
+  "_095344_", "_095345_", "_095346_", "_095441_", "_095442_", "_097002_", "_097003_",
+  "_097004_", "_097005_", "_097006_", "_097007_", "_097008_", "_097009_", "_097010_",
+  "_097011_", "_097012_", "_097013_", "_097014_", "_097015_", "_097016_", "_097017_",
+  "_097085_", "remap5700",
 ]
 reason = "the new add_mult registers join the clock tree, and the old write_count cones that the multiplicity change leaves unread are removed"
 
