@@ -252,7 +252,8 @@ of the top and of each partition instance in every cycle (``make lockstep``).
      - One gate a stage, enabled by the flag of the stage before.
      - sign-off power on the workload against release 1.3 (the power
        record)
-     - see the power record
+     - tile cells 12.69 mW with one gate, 8.97 mW with a gate a stage,
+       against 19.00 mW
    * - 20
      - medium
      - The change moves cells, so it cannot be an ECO on the frozen base,
@@ -261,7 +262,8 @@ of the top and of each partition instance in every cycle (``make lockstep``).
        and signed off again, and the top's configuration takes the new
        tile current.
      - ``make signoff`` of the release
-     - see the release record
+     - the three revisions rebuilt and signed off again (record "Sign-off
+       of the release 1.4 candidate")
    * - 21
      - low
      - If the flag did not carry the candidate's activity, the seven lanes
@@ -270,7 +272,7 @@ of the top and of each partition instance in every cycle (``make lockstep``).
      - Stage 0's valid bit already carries the candidate's activity, and
        every flag and sum enable is qualified by it.
      - sign-off power on the workload
-     - see the power record
+     - the lanes take 4.0 mW of the tile's 9.3 mW of cells
    * - 22
      - low
      - Enable state bits under their own gates or without a reset would
@@ -319,7 +321,7 @@ of the top and of each partition instance in every cycle (``make lockstep``).
      - The tile's floorplan keeps its frozen 405 rows and reports the
        utilization that the netlist reaches in them.
      - floorplan and scan check of the tile
-     - 62.5% at the floorplan
+     - 62.9% at the floorplan, within one point
 
 The review could not judge the new path from the SRAM read data through the
 bank select and a 64-input OR to the stream's flag register, and left it to

@@ -11,8 +11,10 @@ and views. Port behaviour and the register map are given in the interface
 specification.
 
 The block ships in three revisions: the base, the ECO revision of the tile
-and the metal revision of the top. These notes describe release 1.3, built
-from commit 4d27d15 (record "Sign-off of release 1.3"). All three have the
+and the metal revision of the top. These notes describe the release 1.4
+candidate, built from commit 5b98e58 (record "Sign-off of the release 1.4
+candidate"), where the tile's lanes skip the words without a non-zero bin and
+draw about half the power of release 1.3. All three have the
 same outline, pins and bumps. The ECO revision has the base's top-level
 layout, and the metal revision differs from the base in the top's metal and
 via layers alone.
@@ -393,15 +395,15 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The power of each level is given two ways, both from the clean
-``make signoff`` run of release 1.3 (record "Sign-off of release 1.3") at TT
-on the bench's workload. In that workload every SRAM is active. In each tile
-one buffer of four SRAMs accumulates while the other streams and is cleared
-behind its last pass, and the two swap at every frame, so all eight SRAMs of
-a tile read and write.
+``make signoff`` run of commit 5b98e58 (record "Sign-off of the release 1.4
+candidate") at TT on the bench's workload. In that workload every SRAM is
+active. In each tile one buffer of four SRAMs accumulates while the other
+streams and is cleared behind its last pass, and the two swap at every
+frame, so all eight SRAMs of a tile read and write.
 
 - The sign-off's figure counts each SRAM at its own Liberty power (7.4 mW on
   the workload, from the typical-only model) plus 1.2 mW, so 8.6 mW a macro.
-  At the top it counts each tile at 87.9 mW and the fit at 0.82 mW, as their
+  At the top it counts each tile at 78.2 mW and the fit at 0.82 mW, as their
   own runs gave them, on top of the top's own cells. These figures are
   estimates.
 - The specification's Power section takes each active SRAM as 1.2 mW. The
@@ -417,40 +419,43 @@ a tile read and write.
      - Cells (mW)
      - Cells plus 1.2 mW an SRAM (mW)
    * - tile
-     - 87.9 (estimate)
+     - 78.2 (estimate)
      - 68.9 (estimate)
-     - 19.0
-     - 28.6
+     - 9.3
+     - 18.9
    * - ECO tile
-     - 87.9 (estimate)
+     - 78.3 (estimate)
      - 68.9 (estimate)
-     - 19.1
-     - 28.7
+     - 9.4
+     - 19.0
    * - fit
      - 0.82
      - none
      - 0.82
      - 0.82
    * - top
-     - 356.0 (estimate)
+     - 317.1 (estimate)
      - 275.5 (estimate)
-     - 80.4, 3.6 of it the top's own
-     - 118.8
+     - 41.6, 3.5 of it the top's own
+     - 80.0
    * - ECO top
-     - 356.0 (estimate)
+     - 317.1 (estimate)
      - 275.5 (estimate)
-     - 80.7, 3.6 of it the top's own
-     - 119.1
+     - 41.8, 3.5 of it the top's own
+     - 80.2
    * - metal top
-     - 356.0 (estimate)
+     - 317.1 (estimate)
      - 275.5 (estimate)
-     - 80.4, 3.6 of it the top's own
-     - 118.8
+     - 41.6, 3.5 of it the top's own
+     - 80.0
 
-The ECO top's sign-off counts each tile at the base tile's 87.9 mW, and its
-cells and SRAM columns take the ECO tile's own run. ``scripts/power_split.py``
-prints both figures from a sign-off folder, and fails when the run has no
-power figures. A top needs its partitions' folders too::
+The data gating of the lanes took the tile's cells from 19.0 mW in release
+1.3 to 9.3 mW, and the block's from 80.4 mW to 41.6 mW (118.8 mW to 80.0 mW
+with the SRAMs at 1.2 mW). The ECO top's sign-off counts each tile at the
+base tile's 78.2 mW, and its cells and SRAM columns take the ECO tile's own
+run. ``scripts/power_split.py`` prints both figures from a sign-off folder,
+and fails when the run has no power figures. A top needs its partitions'
+folders too::
 
   scripts/power_split.py build/signoff/bct \
     --partition build/signoff/bct_tile --partition build/signoff/bct_fit
@@ -463,7 +468,7 @@ the partitions' supply pins, and each partition 0.6% from its pins to its
 cells, because the drops add. Every drop figure uses the larger current, the
 sign-off's. The top's share is checked with each partition drawing its whole
 power from its own sign-off run on the workload, as the specification's Power
-section sets it (87.9 mW a tile and 0.82 mW for the fit, 356.0 mW counted in
+section sets it (78.2 mW a tile and 0.82 mW for the fit, 317.1 mW counted in
 all).
 
 .. list-table::
@@ -473,21 +478,21 @@ all).
      - VDD
      - VSS
    * - top, bumps to the partitions' supply pins
-     - 1.13% (7.91 mV, at ``u_tile2``)
-     - 1.33% (9.34 mV, at the west strip beside ``u_tile3``)
+     - 1.01% (7.03 mV, at ``u_tile2``)
+     - 1.20% (8.40 mV, at the west strip beside ``u_tile3``)
    * - tile
-     - 0.47% (3.26 mV)
-     - 0.45% (3.17 mV)
+     - 0.37% (2.57 mV)
+     - 0.37% (2.57 mV)
    * - fit
      - 0.25% (1.73 mV)
      - 0.26% (1.79 mV)
 
-The figures are from the sign-off runs of release 1.3 (record "Sign-off of
-release 1.3"). The ECO tile reads the same as the base tile to 0.01 mV, and
-the ECO and metal tops the same as the base top. A cell of a tile therefore
-sees at most about 1.60% on VDD and 1.79% on VSS. The SRAM part of the tiles'
-power is an estimate (see the SRAM section), and so is every drop that
-includes it.
+The figures are from the clean ``make signoff`` run of commit 5b98e58. The
+ECO tile reads the same as the base tile to 0.01 mV, and the ECO top the
+same as the base top.
+A cell of a tile therefore sees at most about 1.38% on VDD and 1.57% on VSS.
+The SRAM part of the tiles' power is an estimate (see the SRAM section), and
+so is every drop that includes it.
 
 Routing layers
 --------------
@@ -604,10 +609,9 @@ In the ECO revision the bank update adds the event's multiplicity (1 to 3,
 saturating at 255) to the bin instead of 1. The multiplicity already crosses
 the tile ports in both revisions. The change is a scripted stage on the
 base's final tile (record "Functional ECO of the tile"). On the base of
-release 1.3 the patch adds 328 cells beside the macros (eight flops and 320
-gates) and timing repair adds none, 0.56% of the tile's 58,913 cells against
-the 2% allowed. The patch removes 245 cells of the base and moves
-none. The ECO tile's final netlist is proved equivalent to the patched RTL.
+the release 1.4 candidate the stage adds 317 cells beside the macros, 0.52%
+of the tile's 61,217 cells against the 2% allowed, removes 247 cells of the
+base and moves none. The ECO tile's final netlist is proved equivalent to the patched RTL.
 
 The tile keeps the module name ``bct_tile``, its pins, its abstract and its
 clock tree, so the top's own layout, netlist and parasitics are the same in
@@ -723,11 +727,10 @@ points remain:
   (16,460 in the tile, 9,464 in the fit).
 - ASAP7 has no LVS deck, so the sign-off traces the GDS's metal and vias to
   the cells' pins instead.
-- The tile alone meets hold at FF by only 2.3 ps, on its ``rst_n`` port
-  path (2.5 ps in the ECO tile). Its constraints let the port change 0 ps
-  after the tile's mean clock arrival, where at the top the input comes from
-  the top's reset register, whose clock to output and wire come on top of
-  that. Read flat at FF, no endpoint inside a tile has less than 11.2 ps of
-  hold (11.1 ps in the ECO revision), in the flat timing of release 1.3.
+- The tile alone meets hold by 4.8 ps at TT on its ``ctl_swap`` port path
+  and by 5.3 ps at FF on its ``cfg_threshold`` port paths (4.9 ps in the ECO
+  tile). Its constraints let a port change 0 ps after the tile's mean clock
+  arrival, where at the top the input comes from a channel register of the
+  top, whose clock to output and wire come on top of that.
 - The bump spacing (see Power grid and bumps) must be agreed with the
   package.

@@ -50,7 +50,7 @@ Levels
 
 The outlines were fixed at RTL freeze at these utilizations. The tile's
 floorplan keeps its 405 rows since the data gating of the lanes, which adds
-registers and clock gates, so the tile now starts at 62.5%.
+registers and clock gates, so the tile now starts at 62.9%.
 
 M8 and M9 carry power only. The tile and the fit are hardened partitions
 with their own sign-off, and the top instantiates them with no parameter
@@ -636,7 +636,7 @@ partitions. Each SRAM counts as 1.2 mW when active.
 
 At the top, each partition draws its whole power from its own sign-off run on
 the workload, that is the Liberty power of its cells and SRAMs plus 1.2 mW for
-each SRAM (87.9 mW a tile, 0.82 mW for the fit, release 1.3), because the top's grid carries that
+each SRAM (78.2 mW a tile, 0.82 mW for the fit), because the top's grid carries that
 current to the partition's supply pins. The top's 1.4% is checked with that load, and the
 partition's 0.6% in its own run. The SRAM has a typical-only model, so its
 power, and every drop figure that includes it, is an estimate.

@@ -639,6 +639,105 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 12,773
      - 94,414
+   * - `power, one gate for stages 1 to 5 <power.rst>`_
+     - not committed
+     - tile
+     - sign-off power and slack, 12.69 mW of cells
+     - -1.9
+     - -19.9
+     - +4.9
+     - 0
+     - 0
+     - 59,870
+     - 17,120 (outline grew)
+   * - `power, a gate a stage <power.rst>`_
+     - 78f2b8f
+     - tile
+     - sign-off power and slack, 8.97 mW of cells
+     - +1.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 63,940
+     - 17,535 (outline grew)
+   * - `repair margin, tile trial <repair_margin.rst>`_
+     - f69c9ff
+     - tile (release 1.3 layout)
+     - sign-off timing
+     - +3.75
+     - 0
+     - +3.15
+     - 0
+     - 0
+     - 58,907
+     - 16,829
+   * - `make signoff, bct_tile, 1.4 candidate <release_1_4.rst>`_
+     - 5b98e58
+     - tile
+     - SIGNOFF PASS
+     - +3.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 61,217
+     - 16,829
+   * - `make signoff, bct_fit, 1.4 candidate <release_1_4.rst>`_
+     - 5b98e58
+     - fit
+     - SIGNOFF PASS
+     - +1.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,514
+     - 1,911
+   * - `make signoff, bct, 1.4 candidate <release_1_4.rst>`_
+     - 5b98e58
+     - top
+     - SIGNOFF OPEN (mutants)
+     - +36.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 12,620
+     - 94,414
+   * - `make signoff, bct_tile-eco, 1.4 candidate <release_1_4.rst>`_
+     - 5b98e58
+     - tile, ECO revision
+     - SIGNOFF FAIL (frozen list of the old base)
+     - +1.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 61,287
+     - 16,829
+   * - `make signoff, bct-eco, 1.4 candidate <release_1_4.rst>`_
+     - 5b98e58
+     - top, ECO revision
+     - SIGNOFF FAIL (levels, from the ECO tile), mutants open
+     - +36.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 12,620
+     - 94,414
+   * - `make signoff, bct-metal, 1.4 candidate <release_1_4.rst>`_
+     - 5b98e58
+     - top, metal revision
+     - SIGNOFF OPEN (mutants)
+     - +35.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 12,620
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`__,
 `tile <bct_tile_placed.png>`__, `fit <bct_fit_placed.png>`__. Routed:

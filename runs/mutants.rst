@@ -165,3 +165,21 @@ example that a swap always overwrites the frame configuration before any
 reader takes it). Survivor 26 differs at the ports under a core reset
 shorter than the specification's minimum, which a proof over all inputs
 allows, so it stays a survivor in any case.
+
+After the lanes' data gating
+----------------------------
+
+The clean ``make signoff`` run of commit 5b98e58 drew the same 30 places
+over the changed RTL and caught 25 (83%), with survivors 13, 14, 15, 18 and
+27. Mutant 26, the stream's stage-valid write, is now caught by
+``test=reset_pass``. Survivor 27 is new:
+
+- 27: the stream's flag takes every word as flagged (``|data_word`` stuck at
+  1). Every word of an active candidate then runs through all the lanes'
+  stages and adds its zeros to the sums, as in release 1.3, so no port
+  changes and only the power rises. The testbench is locked for the power
+  job, so no test was added, and no test at the ports could see it.
+
+The control draw caught 19 of 20 (95%). Its survivor, 100, is the read
+enable of an SRAM stuck at 1, which every reader of the read data ignores,
+as survivor 99 was before.

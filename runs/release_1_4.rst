@@ -1,0 +1,183 @@
+Sign-off of the release 1.4 candidate
+=====================================
+
+Release 1.4 is a power recovery of the block at the targets of release 1.3.
+The tile's lanes skip the streamed words whose bins are all zero (record
+"Power of release 1.3", ``runs/power.rst``), the repair on extracted wires
+aims at a setup margin (``runs/repair_margin.rst``), and the metal
+revision's database keeps its dont_touch marks (``runs/eco_metal.rst``). The
+base is laid out again with the changed RTL, and the ECO and metal revisions
+are rebuilt on it.
+
+``make signoff`` ran once from a clean clone of commit 5b98e58, with an empty
+build folder and an empty home, on 15 cores (8 threads a step, one sign-off
+run at a time). The clone stood beside the project's own folder, so the lock
+check ran and passed. The run built every level of the three revisions to
+GDS in about 12 minutes, ran the whole sign-off of the six configurations
+one after another with ``--record``, and then the project's own checks on
+every revision. It took 147 minutes and ended with status 2, from the ECO tile's and the ECO
+top's verdicts below.
+The final DEFs of the tile, the top and the ECO tile are byte for byte those
+of the working build that the earlier runs of this job judged.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, SS
+     - Hold
+     - Power, TT
+     - IR drop
+   * - ``bct_tile``
+     - SIGNOFF PASS, 28 checks
+     - +3.0 ps
+     - +4.8 ps
+     - 78.2 mW (87.9 in 1.3)
+     - 0.37%
+   * - ``bct_fit``
+     - SIGNOFF PASS, 27 checks
+     - +1.5 ps
+     - +6.0 ps
+     - 0.82 mW
+     - 0.26%
+   * - ``bct``
+     - SIGNOFF OPEN, 28 passed, mutants open
+     - +36.2 ps
+     - +11.8 ps
+     - 317.1 mW (356.0)
+     - 1.20%
+   * - ``bct_tile-eco``
+     - SIGNOFF FAIL, 28 passed, frozen failed
+     - +1.0 ps
+     - +4.9 ps
+     - 78.3 mW
+     - 0.37%
+   * - ``bct-eco``
+     - SIGNOFF FAIL, 27 passed, levels failed, mutants open
+     - +36.2 ps
+     - +11.8 ps
+     - 317.1 mW
+     - 1.20%
+   * - ``bct-metal``
+     - SIGNOFF OPEN, 29 passed (frozen included), mutants open
+     - +35.2 ps
+     - +11.8 ps
+     - 317.1 mW
+     - 1.20%
+
+::
+
+   SIGNOFF PASS bct_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bct_fit: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bct (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL bct_tile-eco (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL bct-eco (not signed off): 27 passed; failed: levels; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN bct-metal (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+The setup figures are the worst over the modes at SS, and the hold figures
+the worst at any corner (TT for the tile). Power and drop rest on the SRAM's
+typical-only model, so they are estimates. The tops count each tile at
+78.2 mW and the fit at 0.82 mW.
+
+The ECO tile failed its ``[frozen]`` check alone::
+
+   FAIL  frozen       4 of 6 items passed, 183 s
+           fail placement: 237 changes: _063596_ (removed), _063597_ (removed), ...
+           fail listed: 235 frozen.except names that match no change: _062483_, ...
+
+The table's list of the cells that the stage removes still named those of
+the release 1.3 base, whose synthesis gave them other names. Commit 811b839
+takes the list from the stage's change report, which now prints the removed
+cells, and ``signoff run signoff/bct_tile_eco.toml --only frozen`` then
+passes 6 of 6 on the same layout. The ECO top failed only its ``levels``
+check, which reads the ECO tile's verdict. After the fix, ``signoff run
+signoff/bct_tile_eco.toml --record`` on the same layout gave::
+
+   SIGNOFF PASS bct_tile-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the same figures. The ECO top was not run again, so its ``levels``
+check still stands as failed in this record.
+
+The tops miss the mutant draw over all modules, 83% (25 of 30) against 85%,
+with survivors 13, 14, 15, 18 and 27 (``runs/mutants.rst``), and the rows of
+``signoff/pending``. The control draw is 95% (19 of 20).
+
+Power
+-----
+
+Split by ``scripts/power_split.py`` from these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, 1.3 (mW)
+     - Cells, 5b98e58 (mW)
+     - Cells plus 1.2 mW an SRAM, 1.3 (mW)
+     - Cells plus 1.2 mW an SRAM, 5b98e58 (mW)
+   * - tile
+     - 19.00
+     - 9.31
+     - 28.60
+     - 18.91
+   * - ECO tile
+     - 19.10
+     - 9.38
+     - 28.70
+     - 18.98
+   * - fit
+     - 0.82
+     - 0.82
+     - 0.82
+     - 0.82
+   * - block
+     - 80.44
+     - 41.57
+     - 118.84
+     - 79.97
+   * - block, ECO revision
+     - 80.7
+     - 41.84
+     - 119.1
+     - 80.24
+
+The block's cell power is 48.3% below release 1.3's in the base and 48.2%
+below in the ECO revision, against the 10% asked for.
+
+Project checks
+--------------
+
+Every project check passed on the three revisions: the floorplan and scan
+targets of every level, the stage figures (placed and routed, now without
+a pending row), scan shift through every chain, the four-state reset
+simulation on RTL and netlist, flat timing at SS and FF in both modes with
+the skew at the partition ports, the ECO's cell budget, the metal database
+check, the metal revision's proof and its bench run on the base RTL, the
+port budgets of every revision against the base's, and the lockstep run
+against release 1.3::
+
+   PASS bct_tile: 6_final WNS 0.1 ps, SLVT 18.1%
+   PASS bct_fit: 6_final WNS 0.1 ps, SLVT 6.3%
+   PASS bct: 6_final WNS 29.7 ps, SLVT 4.6%
+   PASS bct_tile_eco: 6_final WNS 0.1 ps, SLVT 18.1%
+   PASS 0.52% of the 61217 cells added or moved, within 2.0%
+   PASS  utilization/floorplan    62.9% against 62% within 1 point
+   PASS metal bench on the base: 8 mismatches, all on ID or STATUS
+   workload: exit 0, BENCH PASS, LOCKSTEP 0 mismatches in 105095 cycles, 41 signals
+
+Flat timing of the base top with every partition read in full (281,894 leaf
+cells) gives +6.2 ps of setup at SS (in the fit) and +11.0 ps of hold at FF.
+The partition ports' clock skew lies within -37.7 and +40.2 ps at SS against
+the 89.1 ps allowed. The metal top's ``[frozen]`` check found no change in
+``base_layers``, ``pins``, ``pin_order`` or ``outline``, and no cell added,
+moved, resized or removed.
+
+Not run
+-------
+
+- The release bars (``make release``) and the hand-off (``make handoff``)
+  of release 1.4 have not run.
