@@ -263,7 +263,7 @@ of the top and of each partition instance in every cycle (``make lockstep``).
        tile current.
      - ``make signoff`` of the release
      - the three revisions rebuilt and signed off again (record "Sign-off
-       of the release 1.4 candidate")
+       of release 1.4")
    * - 21
      - low
      - If the flag did not carry the candidate's activity, the seven lanes

@@ -11,11 +11,10 @@ and views. Port behaviour and the register map are given in the interface
 specification.
 
 The block ships in three revisions: the base, the ECO revision of the tile
-and the metal revision of the top. These notes describe the release 1.4
-candidate, built from commit 5b98e58 (record "Sign-off of the release 1.4
-candidate"), where the tile's lanes skip the words without a non-zero bin and
-draw about half the power of release 1.3. All three have the
-same outline, pins and bumps. The ECO revision has the base's top-level
+and the metal revision of the top. These notes describe release 1.4, built
+from commit 08c3274 (record "Sign-off of release 1.4"), where the tile's
+lanes skip the words without a non-zero bin and draw about half the power
+of release 1.3. All three have the same outline, pins and bumps. The ECO revision has the base's top-level
 layout, and the metal revision differs from the base in the top's metal and
 via layers alone.
 
@@ -395,8 +394,8 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The power of each level is given two ways, both from the clean
-``make signoff`` run of commit 5b98e58 (record "Sign-off of the release 1.4
-candidate") at TT on the bench's workload. In that workload every SRAM is
+``make signoff`` run of commit 08c3274 (record "Sign-off of release 1.4")
+at TT on the bench's workload. In that workload every SRAM is
 active. In each tile one buffer of four SRAMs accumulates while the other
 streams and is cleared behind its last pass, and the two swap at every
 frame, so all eight SRAMs of a tile read and write.
@@ -487,7 +486,7 @@ all).
      - 0.25% (1.73 mV)
      - 0.26% (1.79 mV)
 
-The figures are from the clean ``make signoff`` run of commit 5b98e58. The
+The figures are from the clean ``make signoff`` run of commit 08c3274. The
 ECO tile reads the same as the base tile to 0.01 mV, and the ECO top the
 same as the base top.
 A cell of a tile therefore sees at most about 1.38% on VDD and 1.57% on VSS.
@@ -609,9 +608,10 @@ In the ECO revision the bank update adds the event's multiplicity (1 to 3,
 saturating at 255) to the bin instead of 1. The multiplicity already crosses
 the tile ports in both revisions. The change is a scripted stage on the
 base's final tile (record "Functional ECO of the tile"). On the base of
-the release 1.4 candidate the stage adds 317 cells beside the macros, 0.52%
-of the tile's 61,217 cells against the 2% allowed, removes 247 cells of the
-base and moves none. The ECO tile's final netlist is proved equivalent to the patched RTL.
+release 1.4 the stage adds 317 cells beside the macros, 0.52% of the
+tile's 61,217 cells against the 2% allowed, removes 247 cells of the base
+and moves none. The ECO tile's final netlist is proved equivalent to the
+patched RTL.
 
 The tile keeps the module name ``bct_tile``, its pins, its abstract and its
 clock tree, so the top's own layout, netlist and parasitics are the same in

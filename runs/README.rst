@@ -738,6 +738,72 @@ Cells are placed cells without taps. Area is the core area.
      - 0
      - 12,620
      - 94,414
+   * - `make signoff, bct_tile, release 1.4 <release_1_4.rst>`_
+     - 08c3274
+     - tile
+     - SIGNOFF PASS
+     - +3.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 61,217
+     - 16,829
+   * - `make signoff, bct_fit, release 1.4 <release_1_4.rst>`_
+     - 08c3274
+     - fit
+     - SIGNOFF PASS
+     - +1.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,514
+     - 1,911
+   * - `make signoff, bct, release 1.4 <release_1_4.rst>`_
+     - 08c3274
+     - top
+     - SIGNOFF OPEN (mutants)
+     - +36.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 12,620
+     - 94,414
+   * - `make signoff, bct_tile-eco, release 1.4 <release_1_4.rst>`_
+     - 08c3274
+     - tile, ECO revision
+     - SIGNOFF PASS
+     - +1.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 61,287
+     - 16,829
+   * - `make signoff, bct-eco, release 1.4 <release_1_4.rst>`_
+     - 08c3274
+     - top, ECO revision
+     - SIGNOFF OPEN (mutants)
+     - +36.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 12,620
+     - 94,414
+   * - `make signoff, bct-metal, release 1.4 <release_1_4.rst>`_
+     - 08c3274
+     - top, metal revision
+     - SIGNOFF OPEN (mutants)
+     - +35.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 12,620
+     - 94,414
 
 Pictures of the placed levels: `top <bct_placed.png>`__,
 `tile <bct_tile_placed.png>`__, `fit <bct_fit_placed.png>`__. Routed:

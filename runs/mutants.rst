@@ -169,7 +169,7 @@ allows, so it stays a survivor in any case.
 After the lanes' data gating
 ----------------------------
 
-The clean ``make signoff`` run of commit 5b98e58 drew the same 30 places
+The clean ``make signoff`` runs of commits 5b98e58 and 08c3274 drew the same 30 places
 over the changed RTL and caught 25 (83%), with survivors 13, 14, 15, 18 and
 27. Mutant 26, the stream's stage-valid write, is now caught by
 ``test=reset_pass``. Survivor 27 is new:
@@ -183,3 +183,13 @@ over the changed RTL and caught 25 (83%), with survivors 13, 14, 15, 18 and
 The control draw caught 19 of 20 (95%). Its survivor, 100, is the read
 enable of an SRAM stuck at 1, which every reader of the read data ignores,
 as survivor 99 was before.
+
+The ECO top draws the same 30 places over the ECO revision's RTL and runs
+the ECO revision's own cases, which have no ``reset_pass`` run. There mutant
+26 survives as well, so that top caught 24 of 30 (80%), in the candidate run
+of 5b98e58 and in the release run of 08c3274 alike. Mutant 26 moves the reset
+write of one of the stream's stage-valid bits to another stage, as before
+the change, so that stage keeps its valid through a reset, and in the base
+and metal tops ``test=reset_pass`` catches it. The ECO
+revision's cases are locked with the testbench, so the ECO top keeps its
+own row in ``signoff/pending`` with this figure.

@@ -1,5 +1,5 @@
-Sign-off of the release 1.4 candidate
-=====================================
+Sign-off of release 1.4
+=======================
 
 Release 1.4 is a power recovery of the block at the targets of release 1.3.
 The tile's lanes skip the streamed words whose bins are all zero (record
@@ -9,16 +9,18 @@ revision's database keeps its dont_touch marks (``runs/eco_metal.rst``). The
 base is laid out again with the changed RTL, and the ECO and metal revisions
 are rebuilt on it.
 
-``make signoff`` ran once from a clean clone of commit 5b98e58, with an empty
+``make signoff`` ran once from a clean clone of commit 08c3274, with an empty
 build folder and an empty home, on 15 cores (8 threads a step, one sign-off
 run at a time). The clone stood beside the project's own folder, so the lock
 check ran and passed. The run built every level of the three revisions to
-GDS in about 12 minutes, ran the whole sign-off of the six configurations
+GDS in about 10 minutes, ran the whole sign-off of the six configurations
 one after another with ``--record``, and then the project's own checks on
-every revision. It took 147 minutes and ended with status 2, from the ECO tile's and the ECO
-top's verdicts below.
-The final DEFs of the tile, the top and the ECO tile are byte for byte those
-of the working build that the earlier runs of this job judged.
+every revision. It took 151 minutes and ended with status 0.
+
+Every recorded figure equalled ``runs/signoff.csv`` as committed, so the
+run left the file unchanged. The final DEFs of the tile, the fit, the top,
+the ECO tile and the metal top are byte for byte those of the candidate run
+of commit 5b98e58 (below), whose figures this run repeats.
 
 Verdicts
 --------
@@ -51,13 +53,13 @@ Verdicts
      - 317.1 mW (356.0)
      - 1.20%
    * - ``bct_tile-eco``
-     - SIGNOFF FAIL, 28 passed, frozen failed
+     - SIGNOFF PASS, 29 checks (frozen included)
      - +1.0 ps
      - +4.9 ps
      - 78.3 mW
      - 0.37%
    * - ``bct-eco``
-     - SIGNOFF FAIL, 27 passed, levels failed, mutants open
+     - SIGNOFF OPEN, 28 passed, mutants open
      - +36.2 ps
      - +11.8 ps
      - 317.1 mW
@@ -74,8 +76,8 @@ Verdicts
    SIGNOFF PASS bct_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bct_fit: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN bct (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF FAIL bct_tile-eco (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL bct-eco (not signed off): 27 passed; failed: levels; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bct_tile-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bct-eco (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF OPEN bct-metal (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
 
 The setup figures are the worst over the modes at SS, and the hold figures
@@ -83,28 +85,15 @@ the worst at any corner (TT for the tile). Power and drop rest on the SRAM's
 typical-only model, so they are estimates. The tops count each tile at
 78.2 mW and the fit at 0.82 mW.
 
-The ECO tile failed its ``[frozen]`` check alone::
+The base and metal tops miss the mutant draw over all modules, 83% (25 of
+30) against 85%, with survivors 13, 14, 15, 18 and 27, and the ECO top
+misses it at 80% (24 of 30), where mutant 26 survives too, because the ECO
+revision's locked cases have no ``reset_pass`` run (``runs/mutants.rst``).
+Each top's miss is a row of ``signoff/pending``. The control draw is 95%
+(19 of 20) on all three::
 
-   FAIL  frozen       4 of 6 items passed, 183 s
-           fail placement: 237 changes: _063596_ (removed), _063597_ (removed), ...
-           fail listed: 235 frozen.except names that match no change: _062483_, ...
-
-The table's list of the cells that the stage removes still named those of
-the release 1.3 base, whose synthesis gave them other names. Commit 811b839
-takes the list from the stage's change report, which now prints the removed
-cells, and ``signoff run signoff/bct_tile_eco.toml --only frozen`` then
-passes 6 of 6 on the same layout. The ECO top failed only its ``levels``
-check, which reads the ECO tile's verdict. After the fix, ``signoff run
-signoff/bct_tile_eco.toml --record`` on the same layout gave::
-
-   SIGNOFF PASS bct_tile-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-with the same figures. The ECO top was not run again, so its ``levels``
-check still stands as failed in this record.
-
-The tops miss the mutant draw over all modules, 83% (25 of 30) against 85%,
-with survivors 13, 14, 15, 18 and 27 (``runs/mutants.rst``), and the rows of
-``signoff/pending``. The control draw is 95% (19 of 20).
+   OPEN  mutants      1 of 2 items passed, 1380 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
 Power
 -----
@@ -116,9 +105,9 @@ Split by ``scripts/power_split.py`` from these runs:
 
    * - Level
      - Cells, 1.3 (mW)
-     - Cells, 5b98e58 (mW)
+     - Cells, 1.4 (mW)
      - Cells plus 1.2 mW an SRAM, 1.3 (mW)
-     - Cells plus 1.2 mW an SRAM, 5b98e58 (mW)
+     - Cells plus 1.2 mW an SRAM, 1.4 (mW)
    * - tile
      - 19.00
      - 9.31
@@ -174,10 +163,27 @@ cells) gives +6.2 ps of setup at SS (in the fit) and +11.0 ps of hold at FF.
 The partition ports' clock skew lies within -37.7 and +40.2 ps at SS against
 the 89.1 ps allowed. The metal top's ``[frozen]`` check found no change in
 ``base_layers``, ``pins``, ``pin_order`` or ``outline``, and no cell added,
-moved, resized or removed.
+moved, resized or removed. The ECO top reads +6.2 ps and +11.0 ps the same
+way (282,174 leaf cells), and the metal top +6.2 ps and +11.0 ps.
 
-Not run
--------
+Release runs
+------------
 
-- The release bars (``make release``) and the hand-off (``make handoff``)
-  of release 1.4 have not run.
+(to follow)
+
+The candidate run of 5b98e58
+----------------------------
+
+The same ``make signoff`` had run once before from a clean clone of commit
+5b98e58, in 147 minutes, and ended with status 2. Its figures were those
+above, but the ECO tile failed its ``[frozen]`` check alone::
+
+   FAIL  frozen       4 of 6 items passed, 183 s
+           fail placement: 237 changes: _063596_ (removed), _063597_ (removed), ...
+           fail listed: 235 frozen.except names that match no change: _062483_, ...
+
+The table's list of the cells that the stage removes still named those of
+the release 1.3 base, whose synthesis gave them other names. Commit 811b839
+takes the list from the stage's change report, which now prints the removed
+cells. The ECO top then failed its ``levels`` check, which reads the ECO
+tile's verdict. The run of 08c3274 above is the first in which both pass.
