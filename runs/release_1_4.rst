@@ -95,6 +95,10 @@ Each top's miss is a row of ``signoff/pending``. The control draw is 95%
    OPEN  mutants      1 of 2 items passed, 1380 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
+The ECO top's row in ``signoff/pending`` still gave the base top's 83% in
+this run, which lists a row by its key, so the verdict is the same. The row
+now gives the ECO top's own figure and survivor 26.
+
 Power
 -----
 
@@ -166,10 +170,82 @@ the 89.1 ps allowed. The metal top's ``[frozen]`` check found no change in
 moved, resized or removed. The ECO top reads +6.2 ps and +11.0 ps the same
 way (282,174 leaf cells), and the metal top +6.2 ps and +11.0 ps.
 
+Each partition's timing views were written in a session of their own for
+each corner. The shortest clock to output in the tile's views is 272 ps at
+SS, 201 ps at TT and 161 ps at FF, and in the fit's 213, 156 and 122 ps, so
+the fast views carry the fast corner's delays.
+
 Release runs
 ------------
 
-(to follow)
+After that run, ``make release`` ran ``signoff run --release`` on each
+configuration of the same clone, one at a time, each into a folder of its
+own. Every record check compared the run's figures with ``runs/signoff.csv``
+and passed. The release bars allow nothing open, so the pending mutant rows
+count as failures there, and ``make release`` ended with status 2 after 137
+minutes. A CI trial ran beside it (below), so the minutes are longer than
+those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release verdict
+     - Minutes
+   * - ``bct_tile``
+     - SIGNOFF PASS, 29 checks, record within 2%
+     - 22
+   * - ``bct_fit``
+     - SIGNOFF PASS, 28 checks
+     - 6
+   * - ``bct``
+     - SIGNOFF FAIL, 29 passed, mutants failed
+     - 29
+   * - ``bct_tile-eco``
+     - SIGNOFF PASS, 30 checks
+     - 21
+   * - ``bct-eco``
+     - SIGNOFF FAIL, 29 passed, mutants failed
+     - 28
+   * - ``bct-metal``
+     - SIGNOFF FAIL, 30 passed, mutants failed
+     - 28
+
+::
+
+   SIGNOFF PASS bct_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bct_fit: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL bct (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bct_tile-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL bct-eco (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL bct-metal (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+The tops' mutant draws gave the same figures as in the recorded runs: 25 of
+30 on the base and metal tops and 24 of 30 on the ECO top.
+
+Hand-off
+--------
+
+``make handoff`` then collected the views of the three revisions from the
+same build in 69 seconds, 3.2 GB in nine folders (``base``, ``eco`` and
+``metal``, each with ``bct_tile``, ``bct_fit`` and ``bct``). Each folder
+holds the routed database and DEF, GDS, LEF abstract, Liberty and SPEF at
+SS, TT and FF, the final netlist, the SDC of both modes and a checksum list.
+The ECO tile's folder adds its patch, change list and stage script, and the
+metal top's folder the same with the mask change list. The metal database
+check passed on the metal top's hand-off database. The mask list, written
+by this run from the two tops' GDS, shows M1 to M7 and V1 to V6 changed,
+617 via placements and no cell placement, and no base layer. It replaces
+release 1.3's list in ``runs/mask_changes_metal.txt``.
+
+A clean-clone run of CI (``.ci/run`` with an empty home) on commit 9cf1bdc,
+which differs from 08c3274 only in the records, the integration notes and
+the text of the ECO top's pending row, passed in 44 minutes beside the
+release runs.
+
+Release 1.4 therefore ships the three revisions from the routed databases of
+this run. The tile, the fit and the ECO tile are signed off. The three tops
+are not, on the mutant draw alone.
 
 The candidate run of 5b98e58
 ----------------------------
