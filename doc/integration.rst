@@ -268,12 +268,14 @@ synchronous reset or none, so the clock must run while a reset is low.
        after ``rst_core_n`` falls. After release each tile writes zero to its
        eight SRAMs (128 cycles), and ``ev_ready`` rises no later than 200
        cycles after ``rst_core_n`` rises. The register port takes no new
-       request meanwhile.
+       request while ``rst_core_n`` is low.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - the ``clk_reg`` side of the register port (handshake and read data)
-     - ``reg_ack`` is low and no request is taken. The configuration and the
-       traffic on ``ev_*`` and ``res_*`` are not disturbed.
+     - ``reg_ack`` and ``reg_rdata`` clear at the first ``clk_reg`` edge
+       after ``rst_reg_n`` falls, and no request is taken while it is low.
+       The configuration and the traffic on ``ev_*`` and ``res_*`` are not
+       disturbed.
 
 Either reset may be asserted alone at any time while the other domain runs.
 The SRAMs keep their contents through reset and scan, which is why the tiles

@@ -113,10 +113,16 @@ frame, so a frame may have no event at all. One beat may end several frames,
 and the slots after an end of frame belong to the next frame. ``ev_valid``
 may be low in any cycle, also within a frame.
 
-Every bank of every tile takes one event per cycle. In a frame where no bank
-gets more than one event per beat, ``ev_ready`` stays high from the frame's
-third beat to its last, so a frame of 4,096 full beats spread over the banks
-is taken at one beat per cycle.
+Every bank of every tile takes one event per cycle, and at the end of a frame
+each bank waits until every bank has reached it. In a frame where no bank gets
+more than one event per beat, ``ev_ready`` is low for at most 106 cycles in
+all from the frame's third beat to its last, and only before the frame's
+106th beat is taken. These are the cycles in which a bank that fell behind in
+the frame before catches up and the buffers swap. The bound holds while
+``res_ready`` is high and each of the two frames before it (each since the
+core reset, if there are fewer) has at least (P + 1) x 512 beats, 4,096 at
+``LANES`` = 8, with P as in Frame processing. After shorter frames the input
+can wait until an earlier frame's stream passes end.
 
 Frames are numbered from 0 after a core reset. The number counts every end of
 frame, of empty frames too, and wraps at 65,536.
@@ -156,7 +162,9 @@ Result output
    * - ``res_valid``
      - out
      - 1
-     - A result is offered. Driven straight from a flip-flop.
+     - A result is offered. Driven straight from a flip-flop. Once raised,
+       ``res_valid`` and ``res_data`` hold until the result is taken or a
+       core reset starts.
    * - ``res_ready``
      - in
      - 1
@@ -196,8 +204,9 @@ Result layout:
 Results leave in frame order, one for every frame, empty frames included.
 Nothing is lost while ``res_ready`` is low: the result FIFO has four entries,
 and the ingress does not pass the end of a frame unless a FIFO entry is free
-for its result. A stalled output therefore stops ``ev_ready`` after at most
-four outstanding frames.
+for its result. A stalled output therefore stops ``ev_ready`` once four
+frames wait for their results to be taken and the input buffer holds two
+beats, whose frame ends wait there.
 
 Frame processing
 ----------------
@@ -264,11 +273,11 @@ applies from frame n+2 on. An empty frame writes no update, so the shift
 stays as it is. An edge peak still updates the shift.
 
 A commit that carries a written shift (see below) sets the shift register at
-once, and the next frame to start takes it. A loop update that would be
-written between that commit and the start of the next frame is dropped, and
-so is a loop update that is still waiting for its frame n+1 to start when the
-commit comes: the register write wins. A commit in the same cycle as a frame
-start is applied first, so that frame takes the committed shift.
+once, and the next frame to start takes it. Every loop update produced from
+the cycle of that commit to the cycle in which the next frame starts is
+dropped, and so is one that is still waiting for its frame n+1 to start when
+the commit comes, so the register write wins. A commit in the same cycle as
+a frame start is applied first, so that frame takes the committed shift.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -329,13 +338,17 @@ until the first acknowledge after it. A read returns the register's value in
 one cycle of the transfer. A write also returns data, namely the value that a
 read of the same address would have returned just before the write took
 effect. For ``THRESHOLD01`` to ``SHIFT`` that is the register's previous
-contents, and for ``COMMIT`` and unlisted addresses it is 0. A new request may be raised as soon as
-``reg_ack`` is low. A transfer takes about 6 ``clk_reg`` cycles.
+contents, and for ``COMMIT`` and unlisted addresses it is 0. A new request may
+be raised as soon as ``reg_ack`` is low. Unless a reset meets the transfer,
+``reg_ack`` rises at most 5 ``clk_reg`` cycles after ``reg_req`` rises and
+falls at most 3 cycles after ``reg_req`` falls. A transfer with a host that
+answers at the next edge therefore takes 8 cycles.
 
 Resets and transfers:
 
-- While ``rst_reg_n`` is low, ``reg_ack`` is low and no request is taken.
-  After its release a ``reg_req`` that is 1 starts a transfer.
+- ``reg_ack`` and ``reg_rdata`` clear at the first ``clk_reg`` rising edge
+  after ``rst_reg_n`` falls, and no request is taken while it is low. After
+  its release a ``reg_req`` that is 1 starts a transfer.
 - While the core is in reset, the port takes no new request. A request is
   served after the core reset ends. An acknowledge that was already crossing
   to ``clk_reg`` when the core reset started can still rise, up to 3
@@ -372,7 +385,9 @@ Reserved bits read 0.
      - ``STATUS``
      - R
      - [0] event input up (SRAM clear done), [1] loop enabled in the
-       active set, [2] shift clamped. Bit 2 is written by every loop update
+       active set, [2] shift clamped. Bit 0 is set one ``clk_core`` cycle
+       before ``ev_ready`` first rises after a core reset and stays set until
+       the next core reset. Bit 2 is written by every loop update
        (see De-scan loop) in the cycle in which the update is produced, that
        is when its frame's result enters the result FIFO: 1 if the update
        before clamping lay outside -512 to 511 in x or in y, else 0. It is
@@ -425,7 +440,10 @@ Reserved bits read 0.
    * - 0x0E
      - ``FRAMES``
      - R
-     - [15:0] number of the next frame to end
+     - [15:0] number of the next frame to end. It rises when the ingress
+       passes an end of frame. An end can wait in the input buffer, for
+       example behind a stalled output, so the count can trail the ends taken
+       at the port by up to eight
      - 0
 
 Registers 0x04 to 0x0B are the staging set and read back as written. The

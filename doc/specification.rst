@@ -171,10 +171,30 @@ At ``LANES`` = 8 a frame needs seven passes of 512 cycles.
    * - loop: marker drain, passes, last zone sums, fit tail, result
      - up to 3,918
 
-Frames 4,096 cycles apart therefore never stall, and the shift measured on
-frame n is written before frame n+2 starts. A frame of 4,096 full beats is
-taken at one beat per cycle, because the accumulate units take one event per
-bank and cycle and the queues absorb the swap.
+Frames 4,096 cycles apart therefore never wait for the stream phase, and the
+shift measured on frame n is written before frame n+2 starts.
+
+Each tile takes beats into a 16-entry beat FIFO and drops its permit (its
+``ev_ready``) while the FIFO and its port register hold more than 4. A split
+register spreads one beat a cycle over the four bank queues of 16 entries,
+while each holds 12 or fewer. The accumulate units take one event per bank and
+cycle, but each stops at its frame marker until the swap, so a bank that is
+behind at the end of a frame holds up the next frame's events, and the queues
+do not absorb that. A tile can be at most 80 cycles behind when the input
+takes a frame's last beat: 16 for a full queue, 4 for the split register and 4
+for each of 15 beats, which are the 13 that the beat FIFO can hold (4 at its
+limit, one in the port register and 8 that arrive after the permit falls) and
+the 2 in the input buffer. The last bank to reach its marker takes the next
+frame's first event 9 cycles later. The permit is back at the input at most 17
+cycles later: 4 cycles for the queues to come down to 12, 9 for the beat FIFO
+to come down to 4, and 4 through the permit's register, the two channel stages
+and the input's ``ev_ready`` register. After a frame's last beat the input can
+therefore stop for at most 80 + 9 + 17 = 106 cycles, which is the bound in the
+interface specification. It needs the two frames before to have at least
+(ceil(49/LANES) + 1) x 512 beats each, 4,096 at ``LANES`` = 8, so that the
+stream passes and the result of the frame before them are done by then. A bank
+that gets an event in every beat does not catch up within the frame, so a run
+of such frames can stop the input at each frame's start.
 
 Clocks and resets
 -----------------
