@@ -340,9 +340,11 @@ read of the same address would have returned just before the write took
 effect. For ``THRESHOLD01`` to ``SHIFT`` that is the register's previous
 contents, and for ``COMMIT`` and unlisted addresses it is 0. A new request may
 be raised as soon as ``reg_ack`` is low. Unless a reset meets the transfer,
-``reg_ack`` rises at most 5 ``clk_reg`` cycles after ``reg_req`` rises and
-falls at most 3 cycles after ``reg_req`` falls. A transfer with a host that
-answers at the next edge therefore takes 8 cycles.
+``reg_ack`` rises at most 5 ``clk_reg`` cycles after ``reg_req`` rises, or
+7 cycles after ``rst_reg_n`` rises if that is later, and falls at most 3
+cycles after ``reg_req`` falls. A transfer with a host that answers at the
+next edge therefore takes 8 cycles, or 9 when ``reg_req`` rises at the first
+``clk_reg`` edge after ``rst_reg_n`` rises.
 
 Resets and transfers:
 
